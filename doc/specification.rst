@@ -318,9 +318,13 @@ workload's. The slices work about 5% of each line, so the idle floor is what
 matters. Gating has two levels. The first-level gates (one per slice, one for
 the packet unit, one for the lane FIFO's write side) sit beside the
 ``core_clk`` pin, so that only a short trunk runs ungated, and are enabled by
-the always-on gate control, which watches ``enc_valid``, the timing strobes
-and each unit's busy output. A waking slice still takes its first group,
-because its gate opens in the cycle in which ``enc_valid`` rises. Register
+the always-on gate control, which watches the timing strobes and each unit's
+busy output. Every gate enable comes from a register. Each slice's group
+register and ``enc_ready`` are clocked by the ungated ``core_clk``, so a
+group is taken while the slice's gate is closed, and the group register's
+valid bit holds the slice busy for the next edge, which opens its gate.
+The enable of a gate beside the clock pin has about the tree's insertion
+less time than a register path, so an input port cannot drive it. Register
 banks below are gated by their enables with the kit's ICG through synthesis
 clock gating, so that only the written size FIFO record and the active packer
 registers are clocked. The SRAM clock pins are sinks of their slice's gated

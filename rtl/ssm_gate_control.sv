@@ -2,7 +2,6 @@ module ssm_gate_control #(
   parameter int SLICES = 4
 ) (
   input  logic              core_rst,
-  input  logic [SLICES-1:0] enc_valid,
   input  logic [SLICES-1:0] slice_busy,
   input  logic              cfg_update,
 
@@ -29,7 +28,9 @@ module ssm_gate_control #(
   // every gate is held open during its domain's reset, because the registers behind it reset synchronously
 
   // core_clk first level
-  assign slice_enable = enc_valid | slice_busy | {SLICES{core_rst || cfg_update}};
+  // every enable comes from a register. a slice's group register runs on the
+  // ungated clock, and the group it takes keeps the slice busy for the next edge.
+  assign slice_enable = slice_busy | {SLICES{core_rst || cfg_update}};
   assign packet_enable = core_rst || packet_busy || strobe_pending;
 
   assign lane_write_enable = core_rst || fifo_write || write_wake;

@@ -1,5 +1,6 @@
 module ssm_input_stage (
   input  logic             clk,
+  input  logic             free_clk,
   input  logic             rst,
   input  logic             cfg_valid,
   input  logic [15:0]      cfg_groups_per_line,
@@ -34,14 +35,17 @@ module ssm_input_stage (
   logic [15:0]  line_count;
   logic         end_pending;
 
-  always_ff @(posedge clk) begin
+  // the group register and enc_ready are clocked by the ungated core_clk, so
+  // that the slice gate is enabled from registers only: a group taken at an
+  // edge sets valid_q, which opens the slice gate for the next edge
+  always_ff @(posedge free_clk) begin
     if (enc_ready) begin
       data_q <= enc_data;
       size_q <= enc_size;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       valid_q <= 1'b0;
     end else begin
@@ -172,7 +176,7 @@ module ssm_input_stage (
   assign records_ahead = {1'b0, record_count} + {8'd0, valid_q} + {8'd0, enc_ready};
   assign records_fit = records_ahead <= RecordLimit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       enc_ready <= 1'b0;
     end else begin

@@ -1,5 +1,6 @@
 module ssm_slice (
   input  logic         clk,
+  input  logic         free_clk,
   input  logic         rst,
   input  logic         cfg_valid,
   input  logic [3:0]   cfg_bpc,
@@ -77,6 +78,7 @@ module ssm_slice (
 
   ssm_input_stage u_input_stage (
     .clk                 (clk),
+    .free_clk            (free_clk),
     .rst                 (rst),
     .cfg_valid           (geometry_valid),
     .cfg_groups_per_line (geometry_groups_per_line),

@@ -110,6 +110,7 @@ module whanganui_ssm #(
 
     ssm_slice u_slice (
       .clk                 (slice_clk[s]),
+      .free_clk            (core_clk),
       .rst                 (core_rst),
       .cfg_valid           (cfg_valid),
       .cfg_bpc             (cfg_bpc),
@@ -419,7 +420,6 @@ module whanganui_ssm #(
     .SLICES (SLICES)
   ) u_gate_control (
     .core_rst          (core_rst),
-    .enc_valid         (enc_valid),
     .slice_busy        (slice_busy),
     .cfg_update        (cfg_update),
     .packet_busy       (packet_busy),
