@@ -8,6 +8,7 @@ NUM_CORES ?= 8
 PYTHON ?= python3
 
 -include flow/flow.mk
+-include flow/check_clocks.mk
 -include model/murphi/model.mk
 
 .PHONY: help ci ci-function ci-scan check-slvt reset-x bench model-test picture

@@ -15,6 +15,18 @@ D-PHY abuts its east edge, 60 um away. The east-edge pin order is the flow's
 committed order file, lane 0 at the north. Signals use M1 to M7. M8 and M9
 carry the supplies, and the SoC feeds the block at its M9 pins.
 
+Power feed
+----------
+
+The block's supply pins are its M9 straps (a VDD and a VSS strap, each 1.6 um
+wide, every 21.6 um), and the SoC's top grid lands on every one of them
+along its length. The static IR-drop figure of the block is therefore taken
+with each M9 strap as a feed point, which is signoff's default for a block
+with pins on its top supply layer, and covers the drop from M9 down to the
+cell rails. The SoC's own drop, from its bumps to these straps, is added at
+the top level and must fit the share of the supply that the SoC leaves to it
+beside the block's 3%.
+
 Clocks and resets
 -----------------
 

@@ -60,19 +60,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/lane_clusters.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-# clock tree
-# the tree is built with ideal port budgets, so timing is repaired in the
-# post hook once the SDC has been read again against the built tree
-export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_tree.tcl
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_tree_repair.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 8
-
-# routing
-# signals stay on M7 and below, because M8 and M9 carry the supply
-export MAX_ROUTING_LAYER = M7
-
-# final report
-# pdn.tcl gives M8 and M9 the resistance that the IR analysis needs (PSM-0021)
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+# clock tree, routing and final report
+# kept in their own files, so that a change there redoes only those stages
+include $(PROJECT_DIR)/flow/cts.mk
+include $(PROJECT_DIR)/flow/route.mk

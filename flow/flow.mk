@@ -23,9 +23,11 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_DIR)/pin_order_east.txt \
                    $(addprefix $(FLOW_DIR)/scripts/,floorplan.tcl scan_replace.tcl pins.tcl macros.tcl pdn.tcl)
 GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(addprefix $(FLOW_DIR)/scripts/,lane_clusters.tcl scan_stitch.tcl)
 PLACE_INPUTS = $(FLOW_STAMPS)/global_place
-CTS_INPUTS = $(FLOW_STAMPS)/place $(addprefix $(FLOW_DIR)/scripts/,clock_tree.tcl clock_tree_repair.tcl)
-ROUTE_INPUTS = $(FLOW_STAMPS)/cts
-FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/pdn.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/cts.mk $(addprefix $(FLOW_DIR)/scripts/,clock_tree.tcl clock_tree_repair.tcl)
+GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/route.mk
+ROUTE_INPUTS = $(FLOW_STAMPS)/global_route
+ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/eco.tcl
+FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/pdn.tcl
 
 .PHONY: flow-inputs-changed
 flow-inputs-changed:
@@ -51,19 +53,34 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/pla
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
-	$(ORFS) do-route
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/global_route
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# last fixes on the routed database, which the final stage reads as 5_route
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
+	$(ORFS) vars
+	cd $(FLOW_RESULTS) && FLOW_VARIABLES=$(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb NUM_CORES=$(NUM_CORES) \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/eco.tcl \
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/whanganui_ssm/base/5_4_eco.log
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
 	$(ORFS) do-finish
 
-.PHONY: synth floorplan global-place place cts route final
+.PHONY: synth floorplan global-place place cts global-route route eco final
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
-route: $(FLOW_RESULTS)/5_route.odb
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
+eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
 # continuous integration

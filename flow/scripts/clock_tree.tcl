@@ -23,3 +23,69 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 931 "[llength $::sram_clock_pins] register file clock pins held off the tree"
+
+# roots
+# the tree starts at each clock port. the builder puts its root buffer at
+# the middle of the sinks, so the post hook moves it beside the pin.
+set ::clock_roots {}
+foreach port {core_clk lane_clk apb_clk} {
+  lappend ::clock_roots [[$block findBTerm $port] getNet]
+}
+
+# gates
+# the rtl's gates (one per slice, packet unit, lane fifo sides, register
+# file) get a tree each. the gates that synthesis adds below them drive
+# their registers directly, sized by fanout, because a tree under each of
+# the 480 of them padded every branch to the deepest one. a gate whose
+# registers are many or spread out still gets a tree.
+proc half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc clock_gate_output {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return "NULL"
+  }
+  return [[$inst findITerm GCLK] getNet]
+}
+
+set tree_nets $::clock_roots
+set pending $::clock_roots
+set direct_gates 0
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [clock_gate_output $inst]
+    if {$output eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match gen_lane* $name]} {
+      continue
+    }
+    set fanout [llength [$output getITerms]]
+    if {[regexp {u_[a-z_]*gate[./]u_icg$} $name] || $fanout > 40 || [half_perimeter $output] > 30} {
+      lappend tree_nets $output
+      lappend pending $output
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+      incr direct_gates
+    }
+  }
+}
+utl::info FLW 936 "[llength $tree_nets] clock nets get a tree, $direct_gates gates drive their registers directly"
+
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST) \
+  -clk_nets [join [lmap net $tree_nets {$net getName}] " "]]

@@ -1,5 +1,23 @@
 set block [ord::get_db_block]
 
+# root buffers
+# the port is driven by a weak outside buffer, so the builder's root buffer
+# goes beside the pin and drives the long wire to the middle of the tree
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port {core_clk lane_clk apb_clk} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 3 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set root [$iterm getInst]
+    if {[string match BUF* [[$root getMaster] getName]]} {
+      $root setLocation $x $y
+      utl::info FLW 930 "[$root getName] moved beside $port"
+    }
+  }
+}
+
 # register file clocks
 # each pin goes onto the leaf net of its slice's tree whose buffer is
 # closest, so the register files are clocked with the slice's own flops
@@ -99,7 +117,7 @@ foreach lane {0 1 2 3} {
 # repair leaves them and the pin nets as they are
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^gen_lane\[\d+\][./]u_cluster[./]u_clock_(gate[./]u_icg|delay[./]u_cell)$} $name]} {
+  if {[regexp {^gen_lane\[\d+\][./]u_cluster[./]u_clock_(gate[./]u_icg|delay[./]u_(cell|delay))$} $name]} {
     $inst setDoNotTouch 1
   }
 }
@@ -108,6 +126,97 @@ foreach bterm [$block getBTerms] {
     [$bterm getNet] setDoNotTouch 1
   }
 }
+
+# latency balancing
+# the builder balances each tree on its own, so registers on the root trees
+# and on short branches of the gated trees arrive early against those behind
+# the second-level gates. each leaf net that drives registers and arrives more
+# than 30 ps before the median register gets a buffer chain in front of them.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc core_leaf_pins {} {
+  set leaves [dict create]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF* || ref_name =~ DFF*"] -filter "name == CLK"] {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0} {
+      continue
+    }
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  return $leaves
+}
+
+proc late_arrival {pins} {
+  set late 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "INF" && $arrival > $late} {
+      set late $arrival
+    }
+  }
+  return $late
+}
+
+proc leaf_driver {pin} {
+  return [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+set arrivals {}
+dict for {net pins} [core_leaf_pins] {
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "INF"} {
+      lappend arrivals $arrival
+    }
+  }
+}
+set arrivals [lsort -real $arrivals]
+set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+utl::info FLW 937 "[llength $arrivals] core_clk registers, median arrival [format %.1f $target] ps"
+
+set padded 0
+set stages 0
+foreach pass {1 2} {
+  dict for {net pins} [core_leaf_pins] {
+    set driver [leaf_driver [lindex $pins 0]]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set deficit [expr {$target - [late_arrival $pins]}]
+    if {$deficit < 30} {
+      continue
+    }
+    set count [expr {max(1, int($deficit / 25))}]
+    set loads $pins
+    if {[string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      # a gate's registers are padded ahead of the gate
+      set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "name == CLK"]
+      incr padded
+    } elseif {[string match latency_pad* [get_full_name [get_cells -of_objects $driver]]]} {
+      set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    } else {
+      insert_buffer -load_pins $loads -buffer_cell BUFx12_ASAP7_75t_L -buffer_name latency_pad
+      set loads [get_pins -of_objects [get_cells -of_objects [leaf_driver [lindex $pins 0]]] -filter "direction == input"]
+      incr padded
+      incr count -1
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -buffer_name latency_pad
+      set loads [get_pins -of_objects [get_cells -of_objects [leaf_driver [lindex $loads 0]]] -filter "direction == input"]
+      incr stages
+    }
+  }
+  estimate_parasitics -placement
+}
+set arrivals {}
+dict for {net pins} [core_leaf_pins] {
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set arrivals [lsort -real $arrivals]
+set count [llength $arrivals]
+utl::info FLW 938 "$padded leaf nets padded, $stages delay buffers. core_clk arrivals [join [lmap share {0 0.01 0.5 0.99 1} {format %.1f [lindex $arrivals [expr {min($count - 1, int($share * $count))}]]}] " / "] ps (min, 1%, median, 99%, max)"
 
 # constraints with the tree built
 # the port budgets count from the mean clock arrival of the built tree
@@ -121,7 +230,7 @@ set_false_path -hold -to [get_ports {phy_lane*_data* phy_lane*_hs_req}]
 estimate_parasitics -placement
 
 # setup and hold at both corners
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 25
 report_worst_slack -max
 report_worst_slack -min
 
