@@ -344,11 +344,13 @@ Lane outputs
 
 Each lane's output cluster holds that lane's 16 data flops, its HS request
 flop, the enable flop and clock gate of its forwarded clock, and a fixed delay
-cell in the forwarded-clock branch, all on one leaf of the ``lane_clk`` tree.
-A flop's clock to output at SS (about 67 ps) is slower than the gate's (about
-23 ps), so without the delay cell the data would leave about 55 ps after its
-clock at SS with a 15 fF load and 5% derate, outside the 40 ps window. The
-delay cell is marked dont_touch. The PHY samples on the falling edge with
+in the forwarded-clock branch, all on one leaf of the ``lane_clk`` tree. The
+delay is a hold buffer (HB1xp67) followed by a BUFx4 that drives the pin, so
+that the pin's load does not set the delay. With the hold buffer alone driving
+the pin (about 157 ps at SS and 74 ps at FF into 18 fF), the clock left 25 to
+90 ps after its data at SS on the trial tree of run r06. The pair gives about
+95 ps at SS and 51 ps at FF, which centres the window at both corners. The
+delay cells and the gate are marked dont_touch. The PHY samples on the falling edge with
 0.9 ns setup and 0.6 ns hold, which a 40 ps window meets with over 1.7 ns to
 spare.
 

@@ -501,8 +501,11 @@ module ssm_packet_unit #(
   assign frame_done    = frame_done_q;
   assign frame_error   = frame_error_q;
 
+  // a frame with line credits that waits for chunks keeps the gate closed
+  // until every active slice has its chunk ready, which is the only input
+  // that can start the next packet
   assign busy = (state != STATE_IDLE) | stage1.valid | stage2.valid | stage3.valid | out_valid
-              | (frame_busy & (credits != 16'd0)) | settle_q | (|chunk_done_q)
+              | (frame_busy & (credits != 16'd0) & chunks_ready) | settle_q | (|chunk_done_q)
               | frame_done_q | frame_error_q;
 
   // checks

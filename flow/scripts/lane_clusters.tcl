@@ -10,7 +10,7 @@ set clusters [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^gen_lane\[(\d+)\][./]u_cluster[./](.*)$} [string map {\\ ""} [$inst getName]] -> lane leaf]} {
     dict lappend clusters $lane $inst
-    if {[regexp {^u_clock_delay[./]u_cell$} $leaf]} {
+    if {[regexp {^u_clock_delay[./]u_(cell|delay)$} $leaf]} {
       $inst setDoNotTouch 1
     }
   }
