@@ -9,6 +9,7 @@ PYTHON ?= python3
 
 -include flow/flow.mk
 -include flow/check_clocks.mk
+-include power/power.mk
 -include model/murphi/model.mk
 
 .PHONY: help ci ci-function ci-scan check-slvt reset-x bench model-test picture

@@ -1,0 +1,109 @@
+set limit_pct $::env(POWER_LIMIT_PCT)
+set min_annotated_pct $::env(POWER_MIN_ANNOTATED_PCT)
+
+# inputs
+foreach name {POWER_DB POWER_SDC POWER_WORKLOAD_SAIF POWER_IDLE_SAIF} {
+  if {![file exists $::env($name)]} {
+    puts "missing input $name: $::env($name)"
+    puts "IDLE POWER FAIL"
+    exit 1
+  }
+}
+
+# typical corner
+# the kit's SIMPLE libraries carry timing groups on output pins, which STA skips
+suppress_message STA 1212
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach family {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${vt}_TT_nldm_2*]
+  }
+}
+foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+read_db $::env(POWER_DB)
+
+# the constraints name an RVT buffer as the driver of every input. its library
+# is read after the database, which would otherwise list every RVT cell as
+# having no LEF view.
+read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_TT_nldm_2*]
+read_sdc $::env(POWER_SDC)
+
+# parasitics
+if {[file exists $::env(POWER_SPEF)]} {
+  read_spef $::env(POWER_SPEF)
+} else {
+  puts "note: no SPEF at $::env(POWER_SPEF), wire parasitics are estimated from placement"
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# every pin of the design, for the annotated share
+sta::redirect_string_begin
+report_activity_annotation
+set pin_count 0
+foreach {source count} [sta::redirect_string_end] {
+  incr pin_count $count
+}
+
+# standard cells are the whole design less the register file macros,
+# whose power is budgeted on its own
+proc run_power {run saif} {
+  global pin_count
+
+  sta::redirect_string_begin
+  read_saif -scope TOP/whanganui_ssm_tb/dut $saif
+  set read_log [sta::redirect_string_end]
+  if {![regexp {Annotated (\d+) pin activities} $read_log -> annotated]} {
+    set annotated 0
+  }
+
+  puts "\n$run activity from $saif"
+  report_power
+  sta::redirect_string_begin
+  report_power -format json -digits 6
+  set json [sta::redirect_string_end]
+
+  set result [dict create annotated_pct [expr {100.0 * $annotated / $pin_count}]]
+  foreach kind {internal switching leakage} {
+    regexp [format {"Total": \{[^\}]*"%s": ([-+.0-9e]+)} $kind] $json -> total
+    regexp [format {"Macro": \{[^\}]*"%s": ([-+.0-9e]+)} $kind] $json -> macro
+    dict set result $kind [expr {1e3 * ($total - $macro)}]
+  }
+  dict set result total [expr {[dict get $result internal] + [dict get $result switching] + [dict get $result leakage]}]
+  return $result
+}
+
+set workload [run_power workload $::env(POWER_WORKLOAD_SAIF)]
+set idle [run_power idle $::env(POWER_IDLE_SAIF)]
+
+# summary
+puts "\nstandard-cell power at TT, register file macros excluded"
+puts [format "%-10s %10s %10s %10s %10s %12s" run "internal" "switching" "leakage" "total mW" "annotated"]
+foreach run {workload idle} {
+  set figures [set $run]
+  puts [format "%-10s %10.4f %10.4f %10.4f %10.4f %11.1f%%" $run \
+          [dict get $figures internal] [dict get $figures switching] [dict get $figures leakage] \
+          [dict get $figures total] [dict get $figures annotated_pct]]
+}
+
+set failed 0
+foreach run {workload idle} {
+  if {[dict get [set $run] annotated_pct] < $min_annotated_pct} {
+    puts "$run activity annotates fewer than $min_annotated_pct% of the pins"
+    set failed 1
+  }
+}
+
+set ratio_pct [expr {100.0 * [dict get $idle total] / [dict get $workload total]}]
+puts [format "idle to workload ratio %.2f%% (limit %s%%)" $ratio_pct $limit_pct]
+if {$ratio_pct > $limit_pct} {
+  set failed 1
+}
+
+if {$failed} {
+  puts "IDLE POWER FAIL"
+  exit 1
+}
+puts "IDLE POWER PASS"

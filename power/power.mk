@@ -1,0 +1,76 @@
+# idle-to-full-load standard-cell power ratio on the final layout
+POWER_DB ?= $(BUILD)/flow/results/asap7/whanganui_ssm/base/6_final.odb
+POWER_NETLIST ?= $(POWER_DB:.odb=.v)
+POWER_SDC ?= $(POWER_DB:.odb=.sdc)
+POWER_SPEF ?= $(POWER_DB:.odb=.spef)
+POWER_LIMIT_PCT := 15
+POWER_MIN_ANNOTATED_PCT := 95
+
+POWER_BUILD := $(BUILD)/power
+POWER_WORKLOAD_SAIF ?= $(POWER_BUILD)/workload.saif
+POWER_IDLE_SAIF ?= $(POWER_BUILD)/idle.saif
+
+.PHONY: idle-power power-netlist-changed
+
+idle-power: $(POWER_WORKLOAD_SAIF) $(POWER_IDLE_SAIF)
+	set -o pipefail; POWER_DB=$(POWER_DB) POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) \
+	  POWER_WORKLOAD_SAIF=$(POWER_WORKLOAD_SAIF) POWER_IDLE_SAIF=$(POWER_IDLE_SAIF) \
+	  POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT) \
+	  openroad -no_init -exit power/idle_power.tcl 2>&1 | tee $(POWER_BUILD)/idle_power.log
+
+# cell models
+# the kit's combinational models are used as they are, renamed to LVT and SLVT.
+# its sequential models rest on UDP tables, which Verilator does not read, so
+# power/cells.v stands in for them. cell internals stay out of the trace, which
+# halves the build time.
+POWER_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+$(POWER_BUILD)/cells_%.v: power/cells.v
+	mkdir -p $(@D)
+	for family in AO INVBUF OA SIMPLE; do \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e '/^primitive/,/^endprimitive/d' \
+	      -e 's|^\t// Function|\t// verilator tracing_off|' -e 's|^endmodule|// verilator tracing_on\nendmodule|' \
+	      $(POWER_KIT_MODELS)/asap7sc7p5t_$${family}_RVT_TT_*.v; \
+	done > $@
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(POWER_KIT_MODELS)/empty.v >> $@
+	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_$*/g' power/cells.v >> $@
+
+# gate-level bench
+# the stamp holds the netlist's path, so that another netlist rebuilds the bench
+$(POWER_BUILD)/netlist.txt: power-netlist-changed
+	@mkdir -p $(@D)
+	@echo $(abspath $(POWER_NETLIST)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+POWER_BENCH := tb/whanganui_ssm_tb.sv tb/models/fakeregfile_64x64.v tb/models/fakeregfile_128x64.v
+
+$(POWER_BUILD)/sim/activity: $(POWER_BUILD)/netlist.txt $(wildcard $(POWER_NETLIST)) $(POWER_BENCH) $(wildcard tb/*.svh) \
+                             $(POWER_BUILD)/cells_L.v $(POWER_BUILD)/cells_SL.v power/activity.cpp power/activity.vlt
+	@test -f $(POWER_NETLIST) || { echo "missing input POWER_NETLIST: $(POWER_NETLIST)"; echo "IDLE POWER FAIL"; exit 1; }
+	rm -rf $(@D)
+	mkdir -p $(@D)/obj
+	verilator --cc --exe --build --timing --trace-saif --trace-underscore -j 4 \
+	  --top-module whanganui_ssm_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Itb -Mdir $(@D)/obj -o ../activity \
+	  power/activity.vlt $(POWER_BENCH) $(POWER_NETLIST) $(POWER_BUILD)/cells_L.v $(POWER_BUILD)/cells_SL.v \
+	  power/activity.cpp > $(POWER_BUILD)/verilator.log 2>&1
+
+# activity windows
+# the workload window is the second frame, four lines from its first line
+# strobe. the idle window is eight lines from the second strobe, clear of the
+# register accesses before and after.
+POWER_LINE_CYCLES := 2214
+
+$(POWER_BUILD)/workload.saif: $(POWER_BUILD)/sim/activity
+	$< +test=workload +period_ns=1.176 +power_strobe=5 +power_cycles=$$((4 * $(POWER_LINE_CYCLES))) \
+	  +power_saif=$@.part > $(POWER_BUILD)/workload.log
+	grep -qx "BENCH PASS" $(POWER_BUILD)/workload.log
+	tail -n 1 $(POWER_BUILD)/workload.log
+	mv $@.part $@
+
+$(POWER_BUILD)/idle.saif: $(POWER_BUILD)/sim/activity
+	$< +test=idle +period_ns=1.176 +power_strobe=2 +power_cycles=$$((8 * $(POWER_LINE_CYCLES))) \
+	  +power_saif=$@.part > $(POWER_BUILD)/idle.log
+	grep -qx "BENCH PASS" $(POWER_BUILD)/idle.log
+	tail -n 1 $(POWER_BUILD)/idle.log
+	mv $@.part $@
