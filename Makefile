@@ -11,8 +11,9 @@ PYTHON ?= python3
 -include flow/check_clocks.mk
 -include power/power.mk
 -include model/murphi/model.mk
+-include sim/scan_shift/scan_shift.mk
 
-.PHONY: help ci ci-function ci-scan check-slvt reset-x bench model-test picture
+.PHONY: help ci ci-function ci-scan check-slvt reset-x bench model-test picture signoff
 
 help:
 	@echo "make ci         checks that run on every landing"
@@ -67,3 +68,17 @@ picture:
 	PICTURE_LEFS="$(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)" \
 	  PICTURE_DEF=$(BUILD)/picture/layout.def PICTURE_FILE=runs/$(PICTURE_STAGE).png \
 	  klayout -zz -r flow/scripts/layout_picture.py
+
+# the whole level: every stage to GDS, signoff, then the own checks on the
+# final layout. each check runs even when one before it fails, and the
+# target fails if any of them did.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_run.log || status=1; \
+	for check in check-clocks idle-power scan-shift reset-x; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(FLOW_RESULTS)/6_final.odb || { echo "check-slvt FAILED"; status=1; }; \
+	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_run.log || status=1; \
+	exit $$status

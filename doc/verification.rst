@@ -497,11 +497,87 @@ Five branch points are not reached.
      - No stimulus found. A request needs its bits staged, so the read
        position does not pass the write position.
 
+Checks on the layout
+--------------------
+
+Targets of the requirements that ``signoff`` does not measure have checks of
+their own. Each is a make target that fails on a miss, on a missing input and
+on a figure it cannot read, and each was seen to fail once on a bad input.
+``make signoff`` runs them all after the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+     - seen to fail on
+   * - ``check-clocks``
+     - ``core_clk`` insertion (350 ps) and global skew (80 ps), register file
+       clock pins, ``lane_clk`` insertion (350 ps), each lane's window
+       (+/-40 ps) and the forwarded-clock spread (150 ps), at SS and FF in
+       ``func`` and ``shift``
+     - tightened limits; a lane delay cell bypassed in a scratch copy
+   * - ``idle-power``
+     - standard-cell power of the ``idle`` run at most 15% of the
+       ``workload`` run
+     - the two activity files swapped (575%); a port-only annotation (0.2%
+       of pins)
+   * - ``scan-shift``
+     - a known pattern through every scan chain in shift conditions
+     - a netlist with one chain broken
+   * - ``check-slvt``
+     - SLVT share at most 28% of the standard cells
+     - a doctored copy at 52.4%
+   * - ``reset-x``
+     - no control output unknown after the minimum-length resets (Icarus,
+       four-state)
+     - the core reset left out
+
+Clock tree and lane windows
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make check-clocks`` reads the final database and its SPEF, one corner per
+OpenROAD session, because a generated clock's latency mixes corners when
+several are loaded. Without a SPEF the parasitics are estimated from
+placement and every figure is marked as an estimate. Arrivals carry the
+derates of the SDC. ``core_clk`` insertion and global skew are taken from
+late arrivals at the register clock pins, with the register file clock pins
+listed apart. A lane's window is late data against the early forwarded clock
+and early data against the late one, with the shared part of the tree
+credited once. A clock transition limit in the SDC would be measured at every
+pin of the tree; the SDCs set none today, and the check says so.
+
+Idle power
+^^^^^^^^^^
+
+``make idle-power`` simulates the ``workload`` and ``idle`` runs of the
+bench on the final netlist with Verilator, with the kit's combinational
+models and ``power/cells.v`` for flops and clock gates, whose enable latch
+keeps a closed gate's tree still. Each run writes a SAIF file over a window:
+four lines of the second workload frame, or eight idle lines with no APB
+access and no HS burst. OpenSTA reads both at the typical corner with the
+layout's parasitics and leaves the register file macros out of both sums.
+The check fails above 15%, or when either file annotates fewer than 95% of
+the pins.
+
+Scan shift
+^^^^^^^^^^
+
+``make scan-shift`` runs the stitched netlist (``6_final.v``, or the file
+named by ``SCAN_NETLIST``) in Icarus with ``scan_en`` and ``test_mode`` at 1,
+the resets inactive and the three clocks at 100 MHz. Every chain takes a
+walking one through as many zeros as it has flops, followed by 256 bits of
+PRBS31, and ``scan_out`` must return each bit exactly one chain length later,
+inverted where the chain file says so. A wrong or unknown bit, or a chain
+missing from the chain file, fails the run. The cells are the kit's RVT models
+renamed to the L and SL cells, with 20 ps from clock to flop output, because
+the clock tree has no delay in this simulation and would otherwise race the
+chains. A run takes about 4.5 minutes. A netlist with the SI of one flop of
+chain 3 tied to 0 failed with 134 wrong bits on that chain alone.
+
 What is not covered
 -------------------
 
-- Gate-level runs on the synthesized and the final netlists have not been
-  made, because the final netlist does not exist yet.
 - Random inputs before the first reset are not applied in the configured
   ``resets_min`` run (``+random_cycles=0``). With random inputs and
   unreset state the RTL's assertions judge values that the specification
