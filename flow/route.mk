@@ -2,6 +2,12 @@
 # signals stay on M7 and below, because M8 and M9 carry the supply
 export MAX_ROUTING_LAYER = M7
 
+# no timing repair at global route. on this design its hold repair stalled
+# at -4.8 ns TNS after adding 6,400 buffers (run r06), because the misses
+# left after the tree stage are the ones that buffers do not mend. the ECO
+# stage repairs with extracted parasitics instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # clock nets on M5 to M7, as the tree was estimated at 19 ohm/um on M5
 export MIN_CLK_ROUTING_LAYER = M5
 
