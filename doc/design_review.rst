@@ -143,3 +143,44 @@ Second review
      - Each reset crosses as a synchronized indication that realigns both
        sides without a request; a core reset leaves the block unconfigured.
      - ``resets_alone``, ``resets_min``
+
+Review of the layout changes
+----------------------------
+
+The changes that the first layout runs called for (the slice group register
+on the ungated clock, the packet unit's gate closed while a frame waits for
+chunks, and the buffered forwarded-clock delay) were reviewed against the
+requirements and the specification. The gated design was compared every
+cycle with a copy whose first-level gates were held open, over the twelve
+bench runs, 25 seeds of each and 73 random runs with commits, resets and
+frame errors, with no difference at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The slice's group register on the ungated clock loads whenever
+       ``enc_ready`` is high, so in self-refresh 504 flops are clocked every
+       cycle, which takes the idle ratio back over 15%.
+     - high
+     - The group register loads only a taken group (``enc_valid`` and
+       ``enc_ready``), so its synthesis gate stays closed in idle.
+     - ``idle`` run; ``make idle-power``
+   * - A group offered in the cycle of ``disp_frame_start``, or the cycle
+       after, is taken while a commit at that strobe has not yet reached the
+       slice, so it is processed with the old geometry.
+     - medium
+     - The interface states that a frame's first group comes no earlier than
+       the second cycle after the strobe.
+     - encoder driver of the bench, which offers from cycle c+2
+   * - The forwarded-clock branch's figures in the specification counted the
+       delay pair without the gate, and the window keeps only about 8 ps at
+       SS, which a resize of an output flop or pin buffer can use up.
+     - low
+     - Figures corrected; the window's dependence on those cell types is
+       stated and measured by ``make check-clocks`` on the final layout.
+     - ``make check-clocks``

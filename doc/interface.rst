@@ -178,8 +178,10 @@ any marker. The slice knows its end from the geometry: a slice has
 ``ceil(slice_width / 3)``. The next group on the link belongs to the slice
 below, and after the last slice row of a frame to the next frame.
 
-A frame's first group must not be offered before that frame's
-``disp_frame_start``. ``enc_ready`` is low while the block has no committed
+A frame's first group must not be offered before the second ``core_clk``
+cycle after that frame's ``disp_frame_start`` (the strobe in cycle c, the
+first group in cycle c+2 or later), because a geometry commit that the strobe
+takes reaches the slices only then. ``enc_ready`` is low while the block has no committed
 geometry, while the core domain is in reset, and whenever taking a group
 could overflow the slice's storage. On the sustained workload (8 bits per
 component, 8 bits per pixel, at the panel's line pace) ``enc_ready`` stays

@@ -348,8 +348,11 @@ in the forwarded-clock branch, all on one leaf of the ``lane_clk`` tree. The
 delay is a hold buffer (HB1xp67) followed by a BUFx4 that drives the pin, so
 that the pin's load does not set the delay. With the hold buffer alone driving
 the pin (about 157 ps at SS and 74 ps at FF into 18 fF), the clock left 25 to
-90 ps after its data at SS on the trial tree of run r06. The pair gives about
-95 ps at SS and 51 ps at FF, which centres the window at both corners. The
+90 ps after its data at SS on the trial tree of run r06. The pair alone takes
+about 74 ps at SS and 38 ps at FF, and with the gate the branch takes 92 to
+95 ps and 49 to 50 ps, which centres the window at both corners with about
+8 ps to spare at SS. The window depends on the output flops' and pin
+buffers' cell types as well. The
 delay cells and the gate are marked dont_touch. The PHY samples on the falling edge with
 0.9 ns setup and 0.6 ns hold, which a 40 ps window meets with over 1.7 ns to
 spare.

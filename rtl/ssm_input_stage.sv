@@ -37,9 +37,10 @@ module ssm_input_stage (
 
   // the group register and enc_ready are clocked by the ungated core_clk, so
   // that the slice gate is enabled from registers only: a group taken at an
-  // edge sets valid_q, which opens the slice gate for the next edge
+  // edge sets valid_q, which opens the slice gate for the next edge. the
+  // group register loads only a taken group, so that it stays still in idle
   always_ff @(posedge free_clk) begin
-    if (enc_ready) begin
+    if (enc_valid && enc_ready) begin
       data_q <= enc_data;
       size_q <= enc_size;
     end
