@@ -362,8 +362,8 @@ Floorplan
 
 The outline is a rectangle 2:3 wide to tall at 53% starting utilization.
 The floorplan script derives it from the synthesized cell area with scan
-flops and the macro area: for three slices the die is 150.6 x 225.7 um
-(run r03). Data flows from west to east. Each slice has a horizontal band, slice 0 at
+flops and the macro area: for the frozen RTL the die is 150.3 x 225.7 um
+(commit d8c885f). Data flows from west to east. Each slice has a horizontal band, slice 0 at
 the north, with its encoder pins on the west edge beside it. In each band the
 input stage, packers and most of the size FIFO sit in the west part; the four
 balance FIFOs stand in one row as two facing pairs (the west macro of each

@@ -59,11 +59,13 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/global_rou
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# last fixes on the routed database, which the final stage reads as 5_route
+# last fixes on the routed database, which the final stage reads as 5_route.
+# the script runs from the flow's folder, as the flow's own scripts do, since
+# the variables file names the scripts relative to it
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	$(ORFS) vars
-	cd $(FLOW_RESULTS) && FLOW_VARIABLES=$(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl \
-	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb NUM_CORES=$(NUM_CORES) \
+	cd $(FLOW_HOME) && FLOW_VARIABLES=$(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco.odb NUM_CORES=$(NUM_CORES) \
 	  openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/eco.tcl \
 	  2>&1 | tee $(FLOW_WORK)/logs/asap7/whanganui_ssm/base/5_4_eco.log
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@

@@ -63,3 +63,12 @@ table.
      - n/a
      - n/a
      - 10,431 hold buffers when stopped
+   * - r06 designed clock tree, global route
+     - b44bf7e, ae5418c (RTL 1c4ba9d)
+     - detailed route, not finished
+     - -66.4 (global route, SS)
+     - -2,975
+     - -119.7 at SS, -84.0 at FF (global route)
+     - 0 (24.07% of resources used)
+     - 30,713 after the first pass
+     - 113,985 cells after the tree, 16,860 hold buffers

@@ -50,16 +50,27 @@ proc worst_slack {pin delay} {
   return [get_property $path slack]
 }
 
-set mended 0
+# the paths are read before any edit, since an edit frees them
+set misses {}
 foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max -0.0] {
   set pin [get_property $path endpoint]
-  if {[llength [get_ports -quiet [get_full_name $pin]]] > 0} {
-    continue
+  if {[llength [get_ports -quiet [get_full_name $pin]]] == 0} {
+    lappend misses [list [get_full_name $pin] [get_property $path slack]]
   }
-  set count [expr {min(6, int(ceil(-[get_property $path slack] / 20.0)))}]
-  if {[worst_slack $pin max] < 100.0 * $count} {
-    continue
+}
+set candidates {}
+foreach miss $misses {
+  lassign $miss name slack
+  set count [expr {min(6, int(ceil(-$slack / 20.0)))}]
+  if {[worst_slack [get_pins $name] max] >= 100.0 * $count} {
+    lappend candidates [list $name $count]
   }
+}
+
+set mended 0
+foreach candidate $candidates {
+  lassign $candidate name count
+  set pin [get_pins $name]
   set loads $pin
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -load_pins $loads -buffer_cell HB1xp67_ASAP7_75t_L -buffer_name hold_mend
@@ -67,7 +78,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoin
   }
   incr mended
 }
-utl::info FLW 952 "$mended hold endpoints mended with buffer chains"
+utl::info FLW 952 "[llength $misses] hold endpoints fail, $mended mended with buffer chains"
 
 set changed {}
 foreach inst [$block getInsts] {

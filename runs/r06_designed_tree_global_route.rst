@@ -1,0 +1,147 @@
+r06: designed clock tree, global route and the first detailed route
+===================================================================
+
+The trial netlist with the slice gates enabled from registers (RTL of commit
+1c4ba9d, 95,828 cells at synthesis) was taken through placement, the
+designed clock tree stage and global route with the flow of commit b44bf7e,
+global route without timing repair as in ae5418c. Detailed routing was
+started on 8 threads and had not finished when this record was written, so
+there is no GDS and no sign-off run of the whole level yet.
+
+Clock tree
+----------
+
+The tree is built on explicit clock nets. The RTL's gates each get a tree,
+and the 233 gates that synthesis added with at most 40 registers, spread
+over at most 30 um, drive them directly as ICGx3. The builder's root
+buffers are moved beside the clock pins, and leaf nets that arrive more than
+30 ps before the median register get a buffer chain.
+
+::
+
+   [INFO FLW-0936] 283 clock nets get a tree, 233 gates drive their registers directly
+   [INFO FLW-0938] 183 leaf nets padded, 304 delay buffers. core_clk arrivals
+                   380.2 / 383.3 / 411.4 / 470.3 / 494.2 ps (min, 1%, median, 99%, max)
+   [INFO RSZ-0032] Inserted 16860 hold buffers.
+   worst slack max -71.50
+   worst slack min -105.56
+
+The arrivals above are at SS without derate, with clock wires estimated on
+M5. ``make check-clocks`` on the same database reads the platform's default
+clock wire resistance (51 ohm/um, not M5's 19) and the 5% derate, so its
+figures are higher. They are estimates from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - r04 (stock tree)
+     - r06, SS
+     - r06, FF
+   * - ``core_clk`` insertion, min / mean / max
+     - 350 ps
+     - 506 / 572 / 687 ps
+     - 402 / 491 / 623 ps
+     - 263 / 340 / 458 ps
+   * - ``core_clk`` global skew
+     - 80 ps
+     - 180 ps
+     - 221 ps
+     - 195 ps
+   * - register file clock pins
+     - 350 ps
+     - 538 to 603 ps
+     - 417 to 514 ps
+     - not read
+   * - ``lane_clk`` insertion
+     - 350 ps
+     - 199 ps
+     - 190 ps
+     - 119 ps
+   * - lane windows
+     - +/-40 ps
+     - -232 to -118 ps
+     - -90 to -25 ps
+     - -39 to +7 ps
+   * - forwarded-clock spread
+     - 150 ps
+     - 18.9 ps
+     - 18.9 ps
+     - not read
+
+Diagnosis. Two gate levels in series do not fit the 350 ps insertion cap at
+SS. An ICG takes 60 to 135 ps there with real loads (the plan assumed 25 ps),
+so a register behind a slice gate and a second-level gate carries two of
+them on top of the trunk and the tree. Padding at SS also leaves the tree
+unbalanced at FF, where gates and buffers scale differently, and the scan
+chains, stitched by location before the tree, join registers clocked up to
+120 ps apart. That is where the hold buffers go. The lane windows at SS were
+outside because the hold buffer alone drove the pin (157 ps into 18 fF); the
+RTL now puts a BUFx4 behind it (commit 5789b5b).
+
+Global route
+------------
+
+The first global route ran the stage's timing repair. Its hold repair stalled
+and was stopped after 56 minutes::
+
+   3750 |  0 | 6463 | 0 | +2.4% | -81.192 | -4818.721 | gen_slice[0].u_slice.u_size_fifo.storage[4][8]_reg/SI
+
+The second ran without repair (commit ae5418c), in 9 minutes::
+
+   Total          4424484       1065004           24.07%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 803360 um
+
+Timing on the global routes, one corner a session, ``func.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS
+     - setup TNS
+     - setup misses
+     - hold WNS
+     - hold misses
+   * - SS
+     - -66.4 ps
+     - -2,975 ps
+     - 220
+     - -119.7 ps
+     - 713
+   * - FF
+     - +44.5 ps
+     - 0
+     - 0
+     - -84.0 ps
+     - 2,107
+
+The setup misses are the balance FIFOs' slot data (131, to -66.4 ps), the
+enables of second-level gates on early branches (to -55.1 ps), ``enc_ready``
+(-45.1 ps) and packer fill data (-42.5 ps). The hold misses are scan inputs
+(size FIFO storage 870 at FF, packer write data 182, balance FIFO slots 134)
+and the lane pins, which are judged one corner at a time.
+
+Detailed route
+--------------
+
+Detailed routing started at 00:35 on 8 threads and 33 GB. The first pass
+ended with 30,713 violations, and the first optimization pass took about 50
+minutes. The stage is about twice as long as a 59,000-cell block's.
+
+Not done in this run
+--------------------
+
+The ECO stage, GDS, ``make signoff`` and the own checks on the final layout.
+The ECO stage's script was tried on the global-route database up to its
+reroute: its first version crashed in ``find_timing_paths`` objects freed by
+an edit (now read before any edit), and has not run since.
+
+Next
+----
+
+Restitch the scan chains after the tree by clock leaf, so that a chain's
+neighbours share a clock; balance the tree at FF as well as SS; decide
+whether a second gate level can stay under the 350 ps cap, or whether the
+synthesis gates should take the slice enable and hang on the trunk.

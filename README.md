@@ -10,41 +10,45 @@ D-PHY lanes at 187.5 MHz. Software sets the picture and slice geometry over
 APB. It is one flat hard block in ASAP7, with 15 SRAMs, four clocks and two
 modes (`func` and scan `shift`).
 
-![placed layout, run r03](runs/3_place.png)
+![layout after the clock tree, run r06](runs/4_cts.png)
 
-The picture is the placed design of run r03: three slice bands, slice 0 at
-the north, each with its four balance FIFOs as two facing pairs and its chunk
-buffer at the east end, the encoder pins on the west edge and the PHY lanes
-on the east edge.
+The picture is the design of run r06 after the clock tree stage: three slice
+bands, slice 0 at the north, each with its four balance FIFOs as two facing
+pairs and its chunk buffer at the east end, the encoder pins on the west edge
+and the PHY lanes on the east edge.
 
-**Status: not signed off.** The design has been taken through detailed
-placement, and a stock clock tree trial has shown what the clock tree stage
-must meet. Routing, GDS and the full sign-off run are the next stage; until
-they run, every layout, decks and post-route timing item is open (see Open
-items).
+**Status: not signed off.** The RTL is frozen at commit d8c885f (see RTL
+freeze below). Run r06 took the trial netlist through the designed clock tree
+and global route with no overflow; its detailed routing had not finished, so
+there is no GDS and no whole sign-off run yet, and every layout, decks and
+post-route timing item is open (see Open items).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS, after placement | 1.176 ns, WNS no worse than -59 ps | +28.5 ps | r03, e2449fe |
+| `core_clk` setup at SS | 1.176 ns | -66.4 ps at global route (220 endpoints), not met | r06, b44bf7e |
+| hold at SS and FF | no negative slack | -119.7 ps at SS, -84.0 ps at FF at global route (2,107 endpoints at FF, mostly scan inputs), not met | r06, b44bf7e |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
-| lane outputs within 40 ps of their forwarded clock | +/-40 ps at SS and FF | not yet judged (needs the clock tree; -103.1 ps with ideal clocks) | r03, e2449fe |
-| lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, e38ea58 |
-| groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, e38ea58 |
-| testbench on the RTL | all runs pass | 12 of 12 pass | bench, be28b5b |
-| RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches | coverage, be28b5b |
+| `core_clk` insertion | at most 350 ps | 623 ps at SS, 458 ps at FF after the tree (placement estimate), not met | r06, b44bf7e |
+| `core_clk` skew | at most 80 ps | 221 ps at SS, 195 ps at FF after the tree (placement estimate), not met | r06, b44bf7e |
+| `lane_clk` insertion | at most 350 ps | 190 ps at SS, 119 ps at FF (placement estimate) | r06, b44bf7e |
+| lane outputs against their forwarded clock | +/-40 ps at SS and FF | -90 to -25 ps at SS, not met; -39 to +7 ps at FF. The buffered delay of 5789b5b is not yet laid out | r06, b44bf7e |
+| four forwarded clocks | within 150 ps | 18.9 ps at SS (placement estimate) | r06, b44bf7e |
+| global route overflow | none | 0, 24.07% of resources used | r06, ae5418c |
+| lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, d8c885f |
+| groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, d8c885f |
+| testbench on the RTL | all runs pass | 12 of 12 pass | bench, d8c885f |
+| RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches (in CI) | coverage, 1c4ba9d |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, be28b5b |
-| planned size | about 50,000 instances, 100,000 cells ceiling | 97,362 cells at synthesis | r03, e2449fe |
-| outline | 2:3 at 53% starting utilization | 150.6 x 225.7 um, 0.667, 53.16% | r03, e2449fe |
-| `core_clk` skew and insertion | 80 ps, 350 ps | missed: 687 ps insertion in a stock tree trial; the designed tree is the next stage | r04, e2449fe |
-| `lane_clk` insertion | 350 ps | not yet measured | |
-| four forwarded clocks | within 150 ps | not yet measured | |
+| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 113,985 after the tree with 16,860 hold buffers | d8c885f; r06 |
+| outline | 2:3 at 53% starting utilization | see RTL freeze | d8c885f |
 | SLVT share | at most 28% of cells | 4.83% after placement (`make check-slvt`) | r03, e2449fe |
-| no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 60b803c |
+| no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
+| scan shift through every chain | every chain shifts | all ten chains pass on a clock-tree netlist (`make scan-shift`); final netlist not built | 4_cts of r06's flow |
 | static IR drop | 3% per rail | not yet measured | |
-| idle to full-load standard-cell power | at most 15% | not yet measured | |
-| sign-off | SIGNOFF PASS | `--only lock,design,bench`: PARTIAL with every run check passing | e38ea58 |
+| idle to full-load standard-cell power | at most 15% | 17.4% on the stock-tree database of r04, estimated parasitics, not met; the fixes of 5789b5b and d8c885f are not yet laid out | `make idle-power` |
+| sign-off | SIGNOFF PASS | `--only lock,design,bench,coverage`: PARTIAL with every run check passing | d8c885f |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
@@ -61,12 +65,16 @@ KLayout, and Python 3. The Murphi models need rumur (Debian package `rumur`).
 |---|---|
 | `make ci` | the test command of this repository, run by CI on every landing |
 | `make bench` | the testbench runs on the RTL through `signoff` |
-| `make synth`, `make floorplan`, `make place`, `make cts` | flow stages; each saves its database under `build/flow` |
-| `make picture` | the layout picture of the placed design, written to `runs/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each saves its database under `build/flow` and is redone only when its inputs' content changes |
+| `make signoff` | every stage to GDS, the whole `signoff run`, then the own checks below (outside CI) |
+| `make check-clocks` | `core_clk` insertion and skew, `lane_clk` insertion, lane windows and forwarded-clock spread at SS and FF |
+| `make idle-power` | idle-to-full-load standard-cell power ratio on the final netlist |
+| `make scan-shift` | a pattern through every scan chain of the final netlist |
+| `make picture` | the layout picture of a stage (`PICTURE_STAGE`), written to `runs/` |
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
 
-`make ci` runs the reference model's checks, `signoff run --only
-lock,design,bench,mutants`, the flow through global placement on 8 threads,
+`make ci` runs the reference model's checks, the four-state reset
+simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement on 8 threads,
 the floorplan check (utilization, outline, macro orientation and halos, pin
 sides and the east-edge pin order, routing layers, supply connection), the
 scan check (every flop on a chain of its own domain, balanced chains, no chain
@@ -88,21 +96,36 @@ matches nothing.
 | `doc/` | specification, interface, design review, integration notes, verification plan |
 | `runs/` | the table of runs, their records and the layout picture |
 
+## RTL freeze
+
+The RTL is frozen at commit d8c885f. The last changes were called for by the
+layout runs and their review: the slice gates are enabled from registers
+(r05), the packet unit's gate closes while a frame waits for chunks, the
+forwarded clocks leave through a buffered delay (r06), and the group register
+loads only a taken group (review of the layout changes). Any later RTL change
+needs a reason from a report, a review or a failing test.
+
+At the 53% starting utilization the frozen RTL (96,937 cells, 16,174.6 um2 at
+synthesis, 13,891.6 um2 of standard cells with scan flops and 3,651.6 um2 of
+macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
+150.336 x 225.720 um (33,934 um2), 52.96% utilized, 0.666 wide to tall.
+
 ## Open items
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- Routing, GDS and the whole sign-off run in both modes have not been run.
-  A stock clock tree trial (run r04) gave 687 ps of `core_clk` insertion
-  against the 350 ps cap, -150.7 ps on the first-level gate enables, lane
-  outputs 5 to 19 ps outside their window and unrepaired hold, so the clock
-  tree stage is being designed; DRC, LVS, power and IR drop have no figure
-  yet.
+- Detailed routing of run r06 had not finished, so there is no GDS, no ECO
+  run and no whole sign-off run in either mode; DRC, LVS, power, IR drop,
+  gate-level simulation, equivalence, crossings and structure have no figure.
+- The clock tree misses its targets: 623 ps of `core_clk` insertion and
+  221 ps of skew at SS (placement estimate, r06). An ICG takes 60 to 135 ps at
+  SS with real loads, so two gate levels in series do not fit the 350 ps cap.
+- Hold: 16,860 hold buffers at the tree stage and 2,107 misses at FF after
+  global route, mostly scan inputs stitched across clock leaves before the
+  tree. The chains should be restitched by clock leaf after the tree.
+- Lane windows at SS were -90 to -25 ps with the hold buffer alone driving
+  the pin; the buffered delay of the frozen RTL is not yet laid out.
+- The idle ratio read 17.4% on an earlier database; the frozen RTL's fixes
+  are not yet measured on a layout.
 - The synthesized size is 1.7 times the plan's estimate (run r01).
-- Gate-level simulation, equivalence, crossings and structure checks need the
-  routed netlist.
-- The own scripts for scan shift, clock skew and the idle power ratio are not
-  written yet. The four-state reset simulation (`make reset-x`, Icarus) runs
-  in CI and was seen to fail with the core reset left out. The SLVT share script runs in CI on the
-  placed design; it was seen to fail on a copy with half the LVT cells
-  turned SLVT (52.4%).
+- The Makefile does not yet build the LEF, Liberty and SPEF hand-off views.
