@@ -493,7 +493,7 @@ Five branch points are not reached.
    * - ``ssm_balance_fifo.sv:149``, slice jump ahead of the staging
      - No stimulus found. Staging runs one entry past the read entry, and a
        slice ends only after its last bits are requested.
-   * - ``ssm_input_stage.sv:165``, negative occupancy
+   * - ``ssm_input_stage.sv:170``, negative occupancy
      - No stimulus found. A request needs its bits staged, so the read
        position does not pass the write position.
 

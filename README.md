@@ -39,8 +39,8 @@ post-route timing item is open (see Open items).
 | lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, d8c885f |
 | groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, d8c885f |
 | testbench on the RTL | all runs pass | 12 of 12 pass | bench, d8c885f |
-| RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches (in CI) | coverage, 1c4ba9d |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, be28b5b |
+| RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches (in CI) | coverage, ee0060d |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, ee0060d |
 | planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 113,985 after the tree with 16,860 hold buffers | d8c885f; r06 |
 | outline | 2:3 at 53% starting utilization | see RTL freeze | d8c885f |
 | SLVT share | at most 28% of cells | 4.83% after placement (`make check-slvt`) | r03, e2449fe |
