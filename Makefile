@@ -13,7 +13,7 @@ PYTHON ?= python3
 -include model/murphi/model.mk
 -include sim/scan_shift/scan_shift.mk
 
-.PHONY: help ci ci-function ci-scan check-slvt reset-x bench model-test picture signoff
+.PHONY: help ci ci-function ci-scan check-slvt reset-x bench model-test picture signoff views
 
 help:
 	@echo "make ci         checks that run on every landing"
@@ -82,3 +82,21 @@ signoff: final
 	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(FLOW_RESULTS)/6_final.odb || { echo "check-slvt FAILED"; status=1; }; \
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_run.log || status=1; \
 	exit $$status
+
+# hand-off views for integration: GDS, netlist, SPEF, constraints, an abstract
+# LEF, and a Liberty timing model for each corner
+VIEW_DB ?= $(FLOW_RESULTS)/6_final.odb
+VIEW_DIR := $(BUILD)/views
+views: final
+	mkdir -p $(VIEW_DIR)
+	$(ORFS) vars
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/whanganui_ssm.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEW_DIR)/whanganui_ssm.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/whanganui_ssm.spef
+	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
+	for corner in slow fast; do \
+	  FLOW_VARIABLES=$(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl CONSTRAINTS_DIR=$(CURDIR)/constraints \
+	  VIEW_CORNER=$$corner VIEW_DB=$(VIEW_DB) VIEW_SDC=$(CURDIR)/constraints/func.sdc \
+	  VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	    openroad -no_init -exit flow/scripts/views.tcl || exit 1; \
+	done

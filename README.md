@@ -70,6 +70,7 @@ KLayout, and Python 3. The Murphi models need rumur (Debian package `rumur`).
 | `make check-clocks` | `core_clk` insertion and skew, `lane_clk` insertion, lane windows and forwarded-clock spread at SS and FF |
 | `make idle-power` | idle-to-full-load standard-cell power ratio on the final netlist |
 | `make scan-shift` | a pattern through every scan chain of the final netlist |
+| `make views` | the hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and a Liberty timing model for each corner, in `build/views` |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE`), written to `runs/` |
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
 
@@ -128,4 +129,5 @@ Every miss stands in `signoff/pending`. The main ones:
 - The idle ratio read 17.4% on an earlier database; the frozen RTL's fixes
   are not yet measured on a layout.
 - The synthesized size is 1.7 times the plan's estimate (run r01).
-- The Makefile does not yet build the LEF, Liberty and SPEF hand-off views.
+- `make views` (GDS, netlist, SPEF, SDC, abstract LEF, a Liberty timing
+  model per corner) has run only on the tree-stage database.
