@@ -72,3 +72,12 @@ table.
      - 0 (24.07% of resources used)
      - 30,713 after the first pass
      - 113,985 cells after the tree, 16,860 hold buffers
+   * - r07 frozen RTL, clock tree
+     - ee0060d (RTL d8c885f)
+     - clock tree
+     - -99.0 (flow session, lane pins)
+     - not read
+     - -80.9 (flow session)
+     - n/a
+     - n/a
+     - 115,304 cells after the tree, 16,619 hold buffers

@@ -30,11 +30,11 @@ post-route timing item is open (see Open items).
 | `core_clk` setup at SS | 1.176 ns | -66.4 ps at global route (220 endpoints), not met | r06, b44bf7e |
 | hold at SS and FF | no negative slack | -119.7 ps at SS, -84.0 ps at FF at global route (2,107 endpoints at FF, mostly scan inputs), not met | r06, b44bf7e |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
-| `core_clk` insertion | at most 350 ps | 623 ps at SS, 458 ps at FF after the tree (placement estimate), not met | r06, b44bf7e |
-| `core_clk` skew | at most 80 ps | 221 ps at SS, 195 ps at FF after the tree (placement estimate), not met | r06, b44bf7e |
-| `lane_clk` insertion | at most 350 ps | 190 ps at SS, 119 ps at FF (placement estimate) | r06, b44bf7e |
-| lane outputs against their forwarded clock | +/-40 ps at SS and FF | -90 to -25 ps at SS, not met; -39 to +7 ps at FF. The buffered delay of 5789b5b is not yet laid out | r06, b44bf7e |
-| four forwarded clocks | within 150 ps | 18.9 ps at SS (placement estimate) | r06, b44bf7e |
+| `core_clk` insertion | at most 350 ps | 570 ps at SS, 406 ps at FF after the tree (placement estimate), not met | r07, ee0060d |
+| `core_clk` skew | at most 80 ps | 147 ps at SS, 129 ps at FF after the tree (placement estimate), not met | r07, ee0060d |
+| `lane_clk` insertion | at most 350 ps | 191 ps at SS, 120 ps at FF (placement estimate) | r07, ee0060d |
+| lane outputs against their forwarded clock | +/-40 ps at SS and FF | -21.6 to +44.7 ps at SS, lane 1 not met by 4.7 ps on one output; -12.1 to +36.8 ps at FF (placement estimate) | r07, ee0060d |
+| four forwarded clocks | within 150 ps | 26.7 ps at SS, 24.2 ps at FF (placement estimate) | r07, ee0060d |
 | global route overflow | none | 0, 24.07% of resources used | r06, ae5418c |
 | lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, d8c885f |
 | groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, d8c885f |
@@ -47,7 +47,7 @@ post-route timing item is open (see Open items).
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
 | scan shift through every chain | every chain shifts | all ten chains pass on a clock-tree netlist (`make scan-shift`); final netlist not built | 4_cts of r06's flow |
 | static IR drop | 3% per rail | not yet measured | |
-| idle to full-load standard-cell power | at most 15% | 17.4% on the stock-tree database of r04, estimated parasitics, not met; the fixes of 5789b5b and d8c885f are not yet laid out | `make idle-power` |
+| idle to full-load standard-cell power | at most 15% | 14.33% after the tree, estimated parasitics (17.4% before the fixes of 5789b5b and d8c885f) | r07, ee0060d |
 | sign-off | SIGNOFF PASS | `--only lock,design,bench,coverage`: PARTIAL with every run check passing | d8c885f |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
@@ -118,16 +118,16 @@ Every miss stands in `signoff/pending`. The main ones:
 - Detailed routing of run r06 had not finished, so there is no GDS, no ECO
   run and no whole sign-off run in either mode; DRC, LVS, power, IR drop,
   gate-level simulation, equivalence, crossings and structure have no figure.
-- The clock tree misses its targets: 623 ps of `core_clk` insertion and
-  221 ps of skew at SS (placement estimate, r06). An ICG takes 60 to 135 ps at
+- The clock tree misses its targets: 570 ps of `core_clk` insertion and
+  147 ps of skew at SS (placement estimate, r07). An ICG takes 60 to 135 ps at
   SS with real loads, so two gate levels in series do not fit the 350 ps cap.
 - Hold: 16,860 hold buffers at the tree stage and 2,107 misses at FF after
   global route, mostly scan inputs stitched across clock leaves before the
   tree. The chains should be restitched by clock leaf after the tree.
-- Lane windows at SS were -90 to -25 ps with the hold buffer alone driving
-  the pin; the buffered delay of the frozen RTL is not yet laid out.
-- The idle ratio read 17.4% on an earlier database; the frozen RTL's fixes
-  are not yet measured on a layout.
+- Lane windows after the tree of the frozen RTL (r07) pass at FF and in
+  three lanes at SS; one output of lane 1 is 4.7 ps outside at SS. The idle
+  ratio is 14.33% there. Both rest on estimated parasitics and need the
+  routed layout.
 - The synthesized size is 1.7 times the plan's estimate (run r01).
 - `make views` (GDS, netlist, SPEF, SDC, abstract LEF, a Liberty timing
   model per corner) has run only on the tree-stage database.
