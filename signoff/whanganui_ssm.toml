@@ -52,3 +52,59 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # activity for power
 [power]
 workload = "test=workload"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.commit_ack_reg", "u_config.commit_req_reg", "u_config.irq_ack_reg", "u_config.irq_req_reg", "u_config.status_ack_reg", "u_config.status_req_reg", "u_lane_fifo.read_gray[*]_reg", "u_lane_fifo.read_hold_q_reg", "u_lane_fifo.write_flush_q_reg", "u_lane_fifo.write_gray[*]_reg"]
+reason = "level request and acknowledge of the commit, interrupt and status handshakes, and the lane FIFO's Gray pointers and flush and hold levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_reg", "u_core_reset_sync.stage2_reg"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_reset_sync.stage1_reg", "u_lane_reset_sync.stage2_reg"]
+modes = ["func"]
+reason = "lane reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stage1_reg", "u_apb_reset_sync.stage2_reg"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.stage2_reg", "u_core_reset_sync.stage2_reg"]
+modes = ["func"]
+reason = "each domain's synchronized reset crosses to the other as an indication through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.held_*_reg"]
+to = ["u_config.cfg_*_reg"]
+reason = "held geometry, stable from the commit request until its acknowledge, loaded in the core domain after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.irq_req_enable_reg", "u_config.irq_write_value[*]_reg"]
+to = ["u_irq.irq_enable[*]_reg", "u_irq.irq_status[*]_reg"]
+reason = "interrupt enable and clear values, held from the interrupt request until its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_held[*]_reg"]
+to = ["u_config.status_copy[*]_reg"]
+reason = "status value, held from the status request until its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_fifo.gen_entry[*].entry_q[*]_reg"]
+reason = "lane FIFO words, read only behind the synchronized write pointer"
