@@ -72,7 +72,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 
 .PHONY: synth floorplan global-place place cts global-route route eco final
 synth: $(FLOW_RESULTS)/1_synth.odb

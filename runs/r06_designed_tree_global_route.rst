@@ -1,12 +1,11 @@
-r06: designed clock tree, global route and the first detailed route
-===================================================================
+r06: designed clock tree, first routed layout
+=============================================
 
 The trial netlist with the slice gates enabled from registers (RTL of commit
 1c4ba9d, 95,828 cells at synthesis) was taken through placement, the
 designed clock tree stage and global route with the flow of commit b44bf7e,
-global route without timing repair as in ae5418c. Detailed routing was
-started on 8 threads and had not finished when this record was written, so
-there is no GDS and no sign-off run of the whole level yet.
+global route without timing repair as in ae5418c, then detailed route,
+the final stage and GDS.
 
 Clock tree
 ----------
@@ -123,18 +122,120 @@ enables of second-level gates on early branches (to -55.1 ps), ``enc_ready``
 (size FIFO storage 870 at FF, packer write data 182, balance FIFO slots 134)
 and the lane pins, which are judged one corner at a time.
 
-Detailed route
---------------
+Detailed route, final and GDS
+-----------------------------
 
-Detailed routing started at 00:35 on 8 threads and 33 GB. The first pass
-ended with 30,713 violations, and the first optimization pass took about 50
-minutes. The stage is about twice as long as a 59,000-cell block's.
+Detailed routing took 2 h 26 min on 8 threads and 35 GB, and converged::
+
+   [INFO DRT-0199]   Number of violations = 30713.   (first pass)
+   [INFO DRT-0199]   Number of violations = 3154.    (first optimization)
+   [INFO DRT-0199]   Number of violations = 2022.
+   [INFO DRT-0199]   Number of violations = 44.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 613320 um.
+   Total number of vias = 1133814.
+
+The ECO stage was not run on this database: the final stage and the GDS
+were made straight from the filled database (``do-5_route do-finish
+do-gds``), because its script had not yet run on a routed database. The
+flow's own drop analysis reported 2.01% on VDD and 2.22% on VSS. The final
+stage wrote no GDS until ``do-gds`` was added to the flow's final target.
+
+Timing on the routed layout, extracted parasitics, one corner a session
+(``flow/scripts`` of this run, not sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - setup TNS
+     - setup misses
+     - hold WNS
+     - hold misses
+   * - func, SS
+     - -56.3 ps
+     - -1,156 ps
+     - 37
+     - -119.0 ps
+     - 818
+   * - func, FF
+     - +40.2 ps
+     - 0
+     - 0
+     - -78.6 ps
+     - 2,034
+   * - shift, SS
+     - +693 ps
+     - 0
+     - 0
+     - +2.6 ps
+     - 0
+   * - shift, FF
+     - +764 ps
+     - 0
+     - 0
+     - -18.5 ps
+     - 5
+
+The shift figures leave out the registers behind clock gates whose test
+enable is held at 1, which OpenSTA passes no edge through; signoff times
+them.
+
+Own checks on the final layout, with its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+     - result
+   * - ``core_clk`` insertion, min / mean / max
+     - 344 / 391 / 469 ps
+     - 213 / 249 / 314 ps
+     - fails at SS (350 ps)
+   * - ``core_clk`` global skew
+     - 124 ps
+     - 101 ps
+     - fails (80 ps)
+   * - register file clock pins
+     - 349 to 421 ps
+     - 219 to 278 ps
+     - fails at SS
+   * - ``lane_clk`` insertion
+     - 179 ps
+     - 108 ps
+     - passes
+   * - lane windows
+     - -87 to -33 ps
+     - -37 to -1 ps
+     - fails at SS (the hold buffer alone drives the pin in this RTL)
+   * - forwarded-clock spread
+     - 13.4 ps
+     - 12.0 ps
+     - passes
+   * - idle to full-load power (TT)
+     - 24.9% (3.66 of 14.70 mW)
+     -
+     - fails; this RTL has neither the packet gate nor the group register fix
+   * - scan shift, ten chains
+     -
+     -
+     - passes, 17,757 flops
+   * - SLVT share
+     - 4.88% of 113,985 cells
+     -
+     - passes
+
+Routed clock wires on M5 to M7 took the SS insertion from 623 ps (placement
+estimate at the platform's clock wire resistance) to 469 ps.
 
 Not done in this run
 --------------------
 
-The ECO stage, GDS, ``make signoff`` and the own checks on the final layout.
-The ECO stage's script was tried on the global-route database up to its
+The ECO stage, and ``make signoff`` as one target; the sign-off run of the
+whole level is recorded below. The ECO stage's script was tried on the global-route database up to its
 reroute: its first version crashed in ``find_timing_paths`` objects freed by
 an edit (now read before any edit), and has not run since.
 

@@ -108,3 +108,10 @@ reason = "status value, held from the status request until its acknowledge"
 scheme = "qualified"
 from = ["u_lane_fifo.gen_entry[*].entry_q[*]_reg"]
 reason = "lane FIFO words, read only behind the synchronized write pointer"
+
+# the register file decodes word addresses, so the byte offset bits of
+# apb_paddr are not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB accesses are 32-bit words; the two byte-offset address bits are ignored, as the interface states"

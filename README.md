@@ -10,32 +10,33 @@ D-PHY lanes at 187.5 MHz. Software sets the picture and slice geometry over
 APB. It is one flat hard block in ASAP7, with 15 SRAMs, four clocks and two
 modes (`func` and scan `shift`).
 
-![layout after the clock tree, run r06](runs/4_cts.png)
+![routed layout, run r06](runs/6_final.png)
 
-The picture is the design of run r06 after the clock tree stage: three slice
+The picture is the routed and filled layout of run r06: three slice
 bands, slice 0 at the north, each with its four balance FIFOs as two facing
 pairs and its chunk buffer at the east end, the encoder pins on the west edge
 and the PHY lanes on the east edge.
 
 **Status: not signed off.** The RTL is frozen at commit d8c885f (see RTL
-freeze below). Run r06 took the trial netlist through the designed clock tree
-and global route with no overflow; its detailed routing had not finished, so
-there is no GDS and no whole sign-off run yet, and every layout, decks and
-post-route timing item is open (see Open items).
+freeze below). Run r06 took the trial netlist, one RTL commit before the last
+two fixes, through the designed clock tree, global route with no overflow and
+detailed route with no violation to GDS. Its timing, clock targets, lane
+windows and idle ratio miss (see Open items); the frozen RTL has been taken
+through the clock tree only (r07).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS | 1.176 ns | -66.4 ps at global route (220 endpoints), not met | r06, b44bf7e |
-| hold at SS and FF | no negative slack | -119.7 ps at SS, -84.0 ps at FF at global route (2,107 endpoints at FF, mostly scan inputs), not met | r06, b44bf7e |
+| `core_clk` setup at SS | 1.176 ns | -56.3 ps routed, extracted (37 endpoints), not met | r06, b44bf7e |
+| hold at SS and FF | no negative slack | routed: -119.0 ps at SS (818 endpoints), -78.6 ps at FF (2,034), mostly scan inputs, not met | r06, b44bf7e |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
-| `core_clk` insertion | at most 350 ps | 570 ps at SS, 406 ps at FF after the tree (placement estimate), not met | r07, ee0060d |
-| `core_clk` skew | at most 80 ps | 147 ps at SS, 129 ps at FF after the tree (placement estimate), not met | r07, ee0060d |
-| `lane_clk` insertion | at most 350 ps | 191 ps at SS, 120 ps at FF (placement estimate) | r07, ee0060d |
-| lane outputs against their forwarded clock | +/-40 ps at SS and FF | -21.6 to +44.7 ps at SS, lane 1 not met by 4.7 ps on one output; -12.1 to +36.8 ps at FF (placement estimate) | r07, ee0060d |
-| four forwarded clocks | within 150 ps | 26.7 ps at SS, 24.2 ps at FF (placement estimate) | r07, ee0060d |
-| global route overflow | none | 0, 24.07% of resources used | r06, ae5418c |
+| `core_clk` insertion | at most 350 ps | routed: 469 ps at SS, not met; 314 ps at FF | r06, b44bf7e |
+| `core_clk` skew | at most 80 ps | routed: 124 ps at SS, 101 ps at FF, not met | r06, b44bf7e |
+| `lane_clk` insertion | at most 350 ps | routed: 179 ps at SS, 108 ps at FF | r06, b44bf7e |
+| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL after the tree: -21.6 to +44.7 ps at SS, lane 1 not met by 4.7 ps on one output; -12.1 to +36.8 ps at FF (placement estimate). Routed r06, with the old delay: -87 to -33 ps at SS, not met | r07, ee0060d; r06 |
+| four forwarded clocks | within 150 ps | routed: 13.4 ps at SS, 12.0 ps at FF | r06, b44bf7e |
+| routing | no overflow, no violation | global route 0 overflow (24.07% used); detailed route 0 violations, 613,320 um | r06, ae5418c |
 | lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, d8c885f |
 | groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, d8c885f |
 | testbench on the RTL | all runs pass | 12 of 12 pass | bench, d8c885f |
@@ -43,11 +44,11 @@ post-route timing item is open (see Open items).
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, ee0060d |
 | planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 113,985 after the tree with 16,860 hold buffers | d8c885f; r06 |
 | outline | 2:3 at 53% starting utilization | see RTL freeze | d8c885f |
-| SLVT share | at most 28% of cells | 4.83% after placement (`make check-slvt`) | r03, e2449fe |
+| SLVT share | at most 28% of cells | 4.88% of 113,985 cells on the final layout (`make check-slvt`) | r06, b44bf7e |
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
-| scan shift through every chain | every chain shifts | all ten chains pass on a clock-tree netlist (`make scan-shift`); final netlist not built | 4_cts of r06's flow |
-| static IR drop | 3% per rail | not yet measured | |
-| idle to full-load standard-cell power | at most 15% | 14.33% after the tree, estimated parasitics (17.4% before the fixes of 5789b5b and d8c885f) | r07, ee0060d |
+| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) pass on the final netlist (`make scan-shift`) | r06, b44bf7e |
+| static IR drop | 3% per rail | the flow's own analysis: 2.01% VDD, 2.22% VSS; signoff's figure below | r06, b44bf7e |
+| idle to full-load standard-cell power | at most 15% | frozen RTL after the tree: 14.33%, estimated parasitics. Routed r06, without the fixes of 5789b5b and d8c885f: 24.9%, not met | r07, ee0060d; r06 |
 | sign-off | SIGNOFF PASS | `--only lock,design,bench,coverage`: PARTIAL with every run check passing | d8c885f |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
@@ -115,9 +116,8 @@ macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- Detailed routing of run r06 had not finished, so there is no GDS, no ECO
-  run and no whole sign-off run in either mode; DRC, LVS, power, IR drop,
-  gate-level simulation, equivalence, crossings and structure have no figure.
+- The routed layout (r06) is of the trial netlist; the frozen RTL has not
+  been routed, and the ECO stage has not run on a routed database.
 - The clock tree misses its targets: 570 ps of `core_clk` insertion and
   147 ps of skew at SS (placement estimate, r07). An ICG takes 60 to 135 ps at
   SS with real loads, so two gate levels in series do not fit the 350 ps cap.
