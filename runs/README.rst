@@ -63,15 +63,15 @@ table.
      - n/a
      - n/a
      - 10,431 hold buffers when stopped
-   * - r06 designed clock tree, global route
+   * - r06 designed clock tree, first routed layout
      - b44bf7e, ae5418c (RTL 1c4ba9d)
-     - detailed route, not finished
-     - -66.4 (global route, SS)
-     - -2,975
-     - -119.7 at SS, -84.0 at FF (global route)
+     - GDS and a whole sign-off run (FAIL)
+     - -56.3 (routed, SS)
+     - -1,156
+     - -109 at SS, -82 at FF (routed, sign-off)
      - 0 (24.07% of resources used)
-     - 30,713 after the first pass
-     - 113,985 cells after the tree, 16,860 hold buffers
+     - 0 (router and DRC)
+     - die 33,638 um2, 113,985 cells, 59.8% utilization
    * - r07 frozen RTL, clock tree
      - ee0060d (RTL d8c885f)
      - clock tree

@@ -231,11 +231,78 @@ Own checks on the final layout, with its SPEF:
 Routed clock wires on M5 to M7 took the SS insertion from 623 ps (placement
 estimate at the platform's clock wire resistance) to 469 ps.
 
+Sign-off run of the whole level
+-------------------------------
+
+``signoff run signoff/whanganui_ssm.toml --out build/signoff/full_r06`` (configuration of a37afdb) on
+the r06 layout, both modes, SS, TT and FF, took about 21 minutes. A FAIL whose
+only failing item is a pending row means that the check now passes and its
+row must go; the pending list has been rewritten from this run. The checks
+that miss on their own items are rtl (the layout is of RTL 1c4ba9d, older
+than the frozen RTL), structure (two unread address bits, now allowed),
+slack, clocks, electrical and record.
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  antenna      0 of 1 items passed, 28 s
+   FAIL  placement    4 of 5 items passed, 52 s
+   PASS  size         2 of 2 items passed, 54 s
+   OPEN  structure    5 of 6 items passed, 65 s
+   FAIL  grid         7 of 8 items passed, 80 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  bench        17 of 17 items passed, 97 s
+   PASS  coverage     3 of 3 items passed, 140 s
+   FAIL  equiv        6 of 7 items passed, 184 s
+   FAIL  macros       11 of 12 items passed, 256 s
+   PASS  mutants      2 of 2 items passed, 271 s
+   FAIL  crossings    11 of 12 items passed, 328 s
+   OPEN  electrical   6 of 13 items passed, 398 s
+   FAIL  parasitics   3 of 4 items passed, 400 s
+   OPEN  slack        29 of 39 items passed, 406 s
+   FAIL  corners      11 of 12 items passed, 406 s
+   FAIL  lvs          7 of 8 items passed, 436 s
+   FAIL  gatesim      24 of 25 items passed, 629 s
+   FAIL  power        5 of 6 items passed, 655 s
+   FAIL  drc          3 of 4 items passed, 814 s
+   FAIL  ir           2 of 3 items passed, 850 s
+   OPEN  rtl          4 of 6 items passed, 1131 s
+   FAIL  routing      6 of 7 items passed, 1169 s
+   FAIL  exceptions   3 of 4 items passed, 1485 s
+   FAIL  constrained  19 of 20 items passed, 1485 s
+   OPEN  clocks       20 of 22 items passed, 1486 s
+   FAIL  sdc          22 of 23 items passed, 1486 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL whanganui_ssm (not signed off): 7 passed; failed: gatesim, equiv, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions; open: rtl, structure, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Worst items::
+
+   setup/func/SS: -0.056274 ns, ...u_packer.end_entry[1]_reg/QN to ...u_balance_fifo.slot_data[36]_reg/D;
+                  37 of 37212 endpoints miss
+   hold/func/FF: -0.082038 ns, scan_in[0] to gen_slice[0].u_slice.u_size_fifo.storage[4][8]_reg/SI;
+                  2219 of 37191 endpoints miss
+   output_hold/func/SS: -0.057185 ns, gen_lane[3].u_cluster.data[6]_reg/QN to phy_lane3_data[6]
+   slew/func/TT (clocks): 101.64 ps (at most 60), gen_slice[1].u_slice.u_chunk_writer.assembly[4]_reg/CLK;
+                  4631 of 17763 pins over
+   slew/func/SS (electrical): 58 pins over; worst _171115_/SE 0.3867 ns (at most 0.32)
+   port_buffers: scan_in[4], scan_in[5], scan_in[8], scan_out[0], scan_out[1]
+
+Figures: routing 0 violations, 613,320 um of wire; DRC 0 violations; IR
+drop 1.02% (7.1 mV) with the M9 straps as feed points; power 58.2 mW on the
+workload at TT, of which 44.3 mW are the register files' fixed budgets; die
+33,638 um2, 59.8% utilized after the tree and repair; clock latency 358 ps
+at SS (mean register arrival), clock skew 157 ps, port skew 124 ps.
+
 Not done in this run
 --------------------
 
-The ECO stage, and ``make signoff`` as one target; the sign-off run of the
-whole level is recorded below. The ECO stage's script was tried on the global-route database up to its
+The ECO stage, ``make signoff`` as one target and ``--record``. The ECO
+stage's script was tried on the global-route database up to its
 reroute: its first version crashed in ``find_timing_paths`` objects freed by
 an edit (now read before any edit), and has not run since.
 

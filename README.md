@@ -47,9 +47,9 @@ through the clock tree only (r07).
 | SLVT share | at most 28% of cells | 4.88% of 113,985 cells on the final layout (`make check-slvt`) | r06, b44bf7e |
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
 | scan shift through every chain | every chain shifts | all ten chains (17,757 flops) pass on the final netlist (`make scan-shift`) | r06, b44bf7e |
-| static IR drop | 3% per rail | the flow's own analysis: 2.01% VDD, 2.22% VSS; signoff's figure below | r06, b44bf7e |
+| static IR drop | 3% per rail | 1.02% (7.1 mV), fed at the M9 straps | r06 whole sign-off run, b44bf7e |
 | idle to full-load standard-cell power | at most 15% | frozen RTL after the tree: 14.33%, estimated parasitics. Routed r06, without the fixes of 5789b5b and d8c885f: 24.9%, not met | r07, ee0060d; r06 |
-| sign-off | SIGNOFF PASS | `--only lock,design,bench,coverage`: PARTIAL with every run check passing | d8c885f |
+| sign-off | SIGNOFF PASS | whole run on the r06 layout: FAIL. 24 checks pass or are N/A (among them gatesim, equiv, crossings, routing, DRC with 0 violations, LVS, power, IR 1.02%); rtl (layout older than the frozen RTL), structure, slack, clocks, electrical and record miss | r06, b44bf7e; configuration of a37afdb |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
@@ -117,7 +117,10 @@ macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 Every miss stands in `signoff/pending`. The main ones:
 
 - The routed layout (r06) is of the trial netlist; the frozen RTL has not
-  been routed, and the ECO stage has not run on a routed database.
+  been routed, and the ECO stage has not run on a routed database. The whole
+  sign-off run on it fails on rtl, slack, clocks (clock pin slew 101.6 ps at
+  TT against 60 ps), electrical (slew on the clock gates' test enables, five
+  scan ports without a buffer) and record.
 - The clock tree misses its targets: 570 ps of `core_clk` insertion and
   147 ps of skew at SS (placement estimate, r07). An ICG takes 60 to 135 ps at
   SS with real loads, so two gate levels in series do not fit the 350 ps cap.
