@@ -49,7 +49,7 @@ through the clock tree only (r07).
 | scan shift through every chain | every chain shifts | all ten chains (17,757 flops) pass on the final netlist (`make scan-shift`) | r06, b44bf7e |
 | static IR drop | 3% per rail | 1.02% (7.1 mV), fed at the M9 straps | r06 whole sign-off run, b44bf7e |
 | idle to full-load standard-cell power | at most 15% | frozen RTL after the tree: 14.33%, estimated parasitics. Routed r06, without the fixes of 5789b5b and d8c885f: 24.9%, not met | r07, ee0060d; r06 |
-| sign-off | SIGNOFF PASS | whole run on the r06 layout: FAIL. 24 checks pass or are N/A (among them gatesim, equiv, crossings, routing, DRC with 0 violations, LVS, power, IR 1.02%); rtl (layout older than the frozen RTL), structure, slack, clocks, electrical and record miss | r06, b44bf7e; configuration of a37afdb |
+| sign-off | SIGNOFF PASS | whole run on the r06 layout: FAIL. 24 checks pass on their own items and 4 are N/A (among the passes gatesim, equiv, crossings, routing, DRC with 0 violations, LVS, power, IR 1.02%); rtl (layout older than the frozen RTL), structure, slack, clocks, electrical and record miss | r06, b44bf7e; configuration of a37afdb |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
