@@ -583,7 +583,7 @@ What is not covered
   unreset state the RTL's assertions judge values that the specification
   does not define, and the balance FIFO's staging assertion fails at once.
   The reset behaviour from an unknown state is left to the four-state
-  simulation, which is not yet written.
+  simulation (``make reset-x``) and to gatesim's random starts.
 - Only the stated clock periods are run. The crossings at other frequency
   ratios, and the lane FIFO running empty in a burst when ``core_clk`` is
   slower, are not exercised.
