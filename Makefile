@@ -73,9 +73,11 @@ picture:
 # final layout. each check runs even when one before it fails, and the
 # target fails if any of them did.
 SIGNOFF_OUT := $(BUILD)/signoff/full
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_run.log || status=1; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff_run.log || status=1; \
 	for check in check-clocks idle-power scan-shift reset-x; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \

@@ -35,9 +35,12 @@ foreach port {core_clk lane_clk apb_clk} {
 # gates
 # the rtl's gates (one per slice, packet unit, lane fifo sides, register
 # file) get a tree each. the gates that synthesis adds below them drive
-# their registers directly, sized by fanout, because a tree under each of
-# the 480 of them padded every branch to the deepest one. a gate whose
-# registers are many or spread out still gets a tree.
+# their registers directly, because a tree under each of the 480 of them
+# padded every branch to the deepest one. a gate whose registers are many or
+# spread out still gets a tree. the gates that drive directly become the
+# largest gate of the kit: as ICGx3 their 25 registers read up to 93 ps of
+# clock slew at TT after routing (run r06, limit 60 ps); as ICGx8DC none
+# read over 60 ps in the placement estimate of run r07's tree.
 proc half_perimeter {net} {
   set xs {}
   set ys {}
@@ -79,7 +82,7 @@ while {[llength $pending] > 0} {
       lappend tree_nets $output
       lappend pending $output
     } else {
-      $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+      $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
       incr direct_gates
     }
   }

@@ -229,6 +229,12 @@ set_propagated_clock [all_clocks]
 set_false_path -hold -to [get_ports {phy_lane*_data* phy_lane*_hs_req}]
 estimate_parasitics -placement
 
+# slew and load
+# the tree moves and resizes the clock gates, which stretches the nets of
+# their test enables. run r06 read 0.387 ns against 0.32 ns on 58 of them
+# after routing, so data nets are repaired here with a margin for the routes.
+repair_design -slew_margin 20 -cap_margin 10
+
 # setup and hold at both corners
 repair_timing_helper -max_buffer_percent 25
 report_worst_slack -max

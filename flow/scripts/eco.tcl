@@ -36,6 +36,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0 -max_buffer_percent 1 -skip_last_gasp -verbose
 
 # hold misses
@@ -119,7 +120,41 @@ if {[llength $changed] > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+  # the router can stop on a pin of an untouched net that lost its access
+  # point beside a new cell (DRT-1231, seen on run r06's ECO). that net's
+  # wires are destroyed too and the route is run again, at most twice more.
+  set routed 0
+  for {set round 1} {$round <= 3} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      set routed 1
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+      error "ECO detailed route failed: $message"
+    }
+    set freed 0
+    foreach {match name} $pins {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO detailed route: no instance for pin $name"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    utl::warn FLW 953 "ECO detailed route round $round stopped on [expr {[llength $pins] / 2}] pins without access point, $freed nets freed"
+  }
+  if {!$routed} {
+    error "ECO detailed route did not finish in three rounds"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

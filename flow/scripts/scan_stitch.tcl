@@ -163,3 +163,52 @@ foreach inst [$block getInsts] {
 # domain the tree balances the gated branches, while the flow leaves scan_en
 # free so that hold repair covers every shift path.
 puts "scan_stitch: $chain chains, $branch_changes steps between gated branches, $rewired test enables connected"
+
+# scan port buffers
+# the flow buffers the ports before this hook runs, while the scan ports still
+# had no loads, and the chains are then joined to the ports themselves. each
+# scan and test port gets a buffer of its own here, placed at its pin, so that
+# no port meets logic directly (sign-off's electrical check, run r06).
+proc scan_port_location {bterm master} {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  return [list $x $y]
+}
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name] && $name ne "test_mode"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq [$port_buffer getName]} continue
+  set inst [odb::dbInst_create $block $port_buffer "scan_port_buf_$buffered"]
+  set inner [odb::dbNet_create $block "scan_port_net_$buffered"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    # port -> buffer -> every former load
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    # driver and any other loads -> buffer -> port alone
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
+  }
+  $inst setLocation {*}[scan_port_location $bterm $port_buffer]
+  $inst setPlacementStatus PLACED
+  incr buffered
+}
+global_connect
+puts "scan_stitch: $buffered scan and test ports buffered"
