@@ -232,8 +232,11 @@ estimate_parasitics -placement
 # slew and load
 # the tree moves and resizes the clock gates, which stretches the nets of
 # their test enables. run r06 read 0.387 ns against 0.32 ns on 58 of them
-# after routing, so data nets are repaired here with a margin for the routes.
-repair_design -slew_margin 20 -cap_margin 10
+# after routing: their buffer sat 50 um from its far loads, and the routed
+# wire took a 99 ps slew at its output to 371 ps there, while the estimate of
+# the global routes saw nothing over. data nets are repaired here with a
+# margin for the routes and no wire longer than 40 um.
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 40
 
 # setup and hold at both corners
 repair_timing_helper -max_buffer_percent 25

@@ -36,7 +36,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design
+# no wire longer than 40 um: the estimate misses the slew of long routed
+# wires (run r06: 371 ps read at sign-off on a net it put under the limit)
+repair_design -max_wire_length 40
 repair_timing -setup -setup_margin 0 -max_buffer_percent 1 -skip_last_gasp -verbose
 
 # hold misses
