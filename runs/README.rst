@@ -81,3 +81,12 @@ table.
      - n/a
      - n/a
      - 115,304 cells after the tree, 16,619 hold buffers
+   * - r08 frozen RTL, ``make signoff`` from a clean checkout
+     - eefe24a (RTL d8c885f)
+     - detailed route with 0 violations; ECO stage on the routed database
+     - -110.7 (flow session after the tree); -129.0 before the ECO (global-route parasitics)
+     - -8,699 before the ECO
+     - -57.8 after the tree, -60.1 before the ECO (flow sessions)
+     - 0 (24.63% of resources used)
+     - 0 (router, before the ECO)
+     - die 33,934 um2, 61% utilization after routing

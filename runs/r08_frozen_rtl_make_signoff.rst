@@ -1,0 +1,124 @@
+r08: frozen RTL routed, `make signoff` from a clean checkout
+============================================================
+
+The frozen RTL (commit d8c885f) was taken from a clean clone of commit
+eefe24a to GDS by one ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``,
+with ``build/`` linked to an empty folder: synthesis, floorplan, placement,
+the designed clock tree, global route, detailed route, the ECO stage on the
+routed database, fill, the final report and GDS, then the whole
+``signoff run`` (written to ``runs/signoff.csv`` by ``--record``) and the own
+checks on the final layout.
+
+Flow changes since r07, each from a figure of run r06's whole sign-off run:
+
+- every scan and test port gets a buffer of its own after stitching, since
+  the chains were joined to the ports after the flow had buffered them
+  (``electrical``: scan_in[4], scan_in[5], scan_in[8], scan_out[0] and
+  scan_out[1] met logic directly);
+- the clock gates that drive their registers directly are ICGx8DC, not
+  ICGx3 (``clocks``: 4,594 of the 4,637 clock pins over 60 ps at TT were on
+  such gates, 25 registers each, up to 93 ps); on r07's placement, the
+  estimate fell from 698 pins over to none on these gates;
+- the tree stage repairs slew and capacitance with a margin (20% and 10%)
+  and caps data wires at 40 um, and the ECO stage repairs again at 40 um: the
+  test-enable net that read 0.387 ns at SS had its buffer 50 um from its far
+  loads, its 99 ps output slew became 371 ps at the last clock gate in the
+  extracted layout, and the global-route estimate showed no miss on it;
+- the ECO stage runs the detailed route again, after destroying the net's
+  wires, when the router stops on a pin without an access point (DRT-1231).
+
+ECO trial on r06's routed database
+----------------------------------
+
+Before this run the ECO script was tried on r06's routed and filled
+database (trial RTL), with the flow of f77189f on 6 threads:
+
+::
+
+   worst slack max -70.55     (global-route parasitics, both corners)
+   worst slack min -119.73
+   [INFO RSZ-0094] Found 287 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 323 instances: 203 up, 0 up match, 0 down, 120 VT
+   [INFO FLW-0952] 2445 hold endpoints fail, 2398 mended with buffer chains
+   [INFO FLW-0951] 3082 cells added or resized
+   [ERROR DRT-1231] Pin gen_slice\[2\].u_slice.gen_substream\[3\].u_packer.write_data\[61\]_reg/SE does not have access point
+   [WARNING FLW-0953] ECO detailed route round 1 stopped on 1 pins without access point, 1 nets freed
+
+The first try, without the second round, stopped on the same DRT-1231. With
+it, the second round passed pin access and reached 40% of its first
+iteration (2,523 violations open, 34 GB) before it was stopped, to free the
+memory for this run's detailed route. Its end result was not seen.
+
+Stages
+------
+
+Times are the flow's own elapsed times on 8 threads. Timing at the tree and
+global-route stages is the flow's, on estimated parasitics at SS (setup) and
+over both corners (hold).
+
+::
+
+   floorplan: 17757 flops, cell area 13891.6 um2 with scan flops, macro area 3651.6 um2
+   floorplan: core 148.176 x 223.560 um, die 150.336 x 225.720 um
+   floorplan: utilization 52.96%, width to height 0.6660
+   scan_stitch: 10 chains, 14210 steps between gated branches, 0 test enables connected
+   scan_stitch: 21 scan and test ports buffered
+   [INFO FLW-0936] 441 clock nets get a tree, 75 gates drive their registers directly
+   [INFO FLW-0938] 347 leaf nets padded, 441 delay buffers. core_clk arrivals
+                   388.9 / 396.7 / 425.4 / 471.5 / 488.6 ps (min, 1%, median, 99%, max)
+   [INFO RSZ-0038] Inserted 2255 buffers in 1929 nets.
+   [INFO RSZ-0032] Inserted 16829 hold buffers.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   worst slack max -110.72
+   worst slack min -57.84
+   Total          4467458       1100522           24.63%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 830291 um
+   Total wire length = 630668 um.
+   Total number of vias = 1182338.
+   [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 2 min
+     - 96,937 cells (as r07)
+   * - floorplan, placement
+     - 9 min
+     - 52.96% utilization at the floorplan; the scan and test ports buffered
+   * - clock tree and its repair
+     - 15 min
+     - insertion 389 to 489 ps at SS (estimate); 2,255 buffers for slew and
+       wires over 40 um; 16,829 hold buffers; setup -110.7 ps, hold
+       -57.8 ps left
+   * - global route
+     - 14 min
+     - no overflow, 24.63% of resources, 830,291 um
+   * - detailed route
+     - 2 h 55 min, 36.5 GB
+     - 0 violations, 630,668 um, 1,182,338 vias; 61% utilization
+       (20,344 um2)
+
+The ECO stage then read the routed and filled database:
+
+::
+
+   worst slack max -128.97     (global-route parasitics, both corners)
+   worst slack min -60.08
+   tns max -8699.13
+   [INFO RSZ-0037] Found 505 long wires.
+   [INFO RSZ-0038] Inserted 511 buffers in 505 nets.
+   [INFO RSZ-0094] Found 143 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 404 instances: 255 up, 0 up match, 0 down, 149 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO FLW-0952] 2281 hold endpoints fail, 2281 mended with buffer chains
+   [INFO FLW-0951] 3464 cells added or resized
+   [INFO DRT-0199]   Number of violations = 13159.     (end of the first iteration, 41 min)
+
+Its detailed route is a second full pass over the die: the first iteration
+took 41 minutes, as long as the first iteration of the detailed route itself,
+and left 13,159 violations for the next ones. The router did not stop on a
+pin without an access point in this run.

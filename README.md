@@ -21,8 +21,9 @@ and the PHY lanes on the east edge.
 freeze below). Run r06 took the trial netlist, one RTL commit before the last
 two fixes, through the designed clock tree, global route with no overflow and
 detailed route with no violation to GDS. Its timing, clock targets, lane
-windows and idle ratio miss (see Open items); the frozen RTL has been taken
-through the clock tree only (r07).
+windows and idle ratio miss (see Open items). Run r08, one `make signoff`
+from a clean clone of eefe24a, routed the frozen RTL with no violation and
+went on to the ECO stage on the routed database (see runs/).
 
 ## Targets and results
 
@@ -36,7 +37,7 @@ through the clock tree only (r07).
 | `lane_clk` insertion | at most 350 ps | routed: 179 ps at SS, 108 ps at FF | r06, b44bf7e |
 | lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL after the tree: -21.6 to +44.7 ps at SS, lane 1 not met by 4.7 ps on one output; -12.1 to +36.8 ps at FF (placement estimate). Routed r06, with the old delay: -87 to -33 ps at SS, not met | r07, ee0060d; r06 |
 | four forwarded clocks | within 150 ps | routed: 13.4 ps at SS, 12.0 ps at FF | r06, b44bf7e |
-| routing | no overflow, no violation | global route 0 overflow (24.07% used); detailed route 0 violations, 613,320 um | r06, ae5418c |
+| routing | no overflow, no violation | frozen RTL: global route 0 overflow (24.63% used); detailed route 0 violations, 630,668 um, 1,182,338 vias | r08, eefe24a |
 | lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, d8c885f |
 | groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, d8c885f |
 | testbench on the RTL | all runs pass | 12 of 12 pass | bench, d8c885f |
@@ -67,7 +68,7 @@ KLayout, and Python 3. The Murphi models need rumur (Debian package `rumur`).
 | `make ci` | the test command of this repository, run by CI on every landing |
 | `make bench` | the testbench runs on the RTL through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each saves its database under `build/flow` and is redone only when its inputs' content changes |
-| `make signoff` | every stage to GDS, the whole `signoff run`, then the own checks below (outside CI) |
+| `make signoff` | every stage to GDS, the whole `signoff run`, then the own checks below (outside CI); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run |
 | `make check-clocks` | `core_clk` insertion and skew, `lane_clk` insertion, lane windows and forwarded-clock spread at SS and FF |
 | `make idle-power` | idle-to-full-load standard-cell power ratio on the final netlist |
 | `make scan-shift` | a pattern through every scan chain of the final netlist |
@@ -116,8 +117,9 @@ macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- The routed layout (r06) is of the trial netlist; the frozen RTL has not
-  been routed, and the ECO stage has not run on a routed database. The whole
+- The frozen RTL is routed (r08, 0 violations); its ECO stage, final layout
+  and whole sign-off run are recorded in runs/ as far as they ran. The
+  last whole sign-off run (r06) is of the trial netlist. The whole
   sign-off run on it fails on rtl, slack, clocks (clock pin slew 101.6 ps at
   TT against 60 ps), electrical (slew on the clock gates' test enables, five
   scan ports without a buffer) and record.
