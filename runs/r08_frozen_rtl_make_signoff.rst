@@ -118,7 +118,36 @@ The ECO stage then read the routed and filled database:
    [INFO FLW-0951] 3464 cells added or resized
    [INFO DRT-0199]   Number of violations = 13159.     (end of the first iteration, 41 min)
 
-Its detailed route is a second full pass over the die: the first iteration
-took 41 minutes, as long as the first iteration of the detailed route itself,
-and left 13,159 violations for the next ones. The router did not stop on a
-pin without an access point in this run.
+   [INFO DRT-0199]   Number of violations = 3615.      (end of the second iteration)
+   [ERROR DRT-1231] Pin gen_slice\[0\].u_slice.gen_substream\[0\].u_packer.write_data\[13\]_reg/SE does not have access point
+   [WARNING FLW-0953] ECO detailed route round 1 stopped on 1 pins without access point, 1 nets freed
+
+The ECO's detailed route was a second full pass over the die: its first
+iteration took 41 minutes, as long as that of the detailed route itself,
+since the 3,464 changed cells and 511 wire buffers lie all over the block.
+In its third iteration, 1 h 29 min in, it stopped on a pin without an access
+point, again the test enable of a packer's write-data flop, as in the trial
+on r06. The second round freed that net and started the route again from
+the database, which would have taken another one and a half hours or more;
+it was stopped at 10:25 UTC, 5 h 33 min into the run, since it could not end
+with the final stage and the sign-off run inside the session. So
+``make signoff`` did not finish: its ECO stage failed to complete.
+
+What this shows, for the next run:
+
+- an ECO that touches cells over the whole die costs a full detailed route,
+  and the second round on DRT-1231 a second one. Hold should be mended
+  before the detailed route (at the tree and at global route), so that the
+  ECO edits only tens of cells, and the pins that lost their access should
+  be found before the route starts rather than from a failed route;
+- the 40 um wire cap, with the estimate's optimism on long routed wires,
+  also added 511 buffers at this stage, after the 2,255 of the tree stage.
+
+Final layout before the ECO
+---------------------------
+
+So that the frozen RTL's layout gets its figures, the routed and filled
+database before the ECO (``5_3_fillcell.odb``) was taken through the
+flow's own final stage and GDS by ORFS's ``do-5_route do-5_route.sdc
+do-finish do-gds``, outside ``make``, and the whole sign-off run and the own
+checks were run on it from the clone's root.

@@ -10,9 +10,10 @@ D-PHY lanes at 187.5 MHz. Software sets the picture and slice geometry over
 APB. It is one flat hard block in ASAP7, with 15 SRAMs, four clocks and two
 modes (`func` and scan `shift`).
 
-![routed layout, run r06](runs/6_final.png)
+![routed layout, run r08](runs/6_final.png)
 
-The picture is the routed and filled layout of run r06: three slice
+The picture is the routed and filled layout of the frozen RTL, run r08,
+before its ECO stage: three slice
 bands, slice 0 at the north, each with its four balance FIFOs as two facing
 pairs and its chunk buffer at the east end, the encoder pins on the west edge
 and the PHY lanes on the east edge.
