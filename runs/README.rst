@@ -4,7 +4,10 @@ Runs
 One row for each run that decided something. Timing is at the slow corner
 (SS, 5% derate, locked uncertainties) with the parasitics of the stage
 reached; hold is at the fast corner. Records of each run are beside this
-table.
+table. ``signoff.csv`` is generated, not written by hand: ``signoff run
+signoff/whanganui_ssm.toml --record`` wrote it from the whole run of r08
+(the routed frozen RTL before its ECO stage), and sign-off's record check
+compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -83,10 +86,13 @@ table.
      - 115,304 cells after the tree, 16,619 hold buffers
    * - r08 frozen RTL, ``make signoff`` from a clean checkout
      - eefe24a (RTL d8c885f)
-     - detailed route with 0 violations; ECO stage on the routed database
-     - -110.7 (flow session after the tree); -129.0 before the ECO (global-route parasitics)
-     - -8,699 before the ECO
-     - -57.8 after the tree, -60.1 before the ECO (flow sessions)
+     - detailed route with 0 violations; the ECO stage's route stopped
+       (DRT-1231) and was not completed; final layout, GDS and a whole
+       sign-off run (FAIL on two stale pending rows; slack, clocks and
+       electrical open) on the routed database before the ECO
+     - -30.5 (routed, SS, sign-off)
+     - -30.5 (1 endpoint)
+     - -48.2 at SS, -55.1 at FF (routed, sign-off)
      - 0 (24.63% of resources used)
-     - 0 (router, before the ECO)
-     - die 33,934 um2, 61% utilization after routing
+     - 0 (router and DRC)
+     - die 33,934 um2, 117,915 cells, 61.4% utilization

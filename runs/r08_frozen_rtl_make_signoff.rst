@@ -129,8 +129,8 @@ In its third iteration, 1 h 29 min in, it stopped on a pin without an access
 point, again the test enable of a packer's write-data flop, as in the trial
 on r06. The second round freed that net and started the route again from
 the database, which would have taken another one and a half hours or more;
-it was stopped at 10:25 UTC, 5 h 33 min into the run, since it could not end
-with the final stage and the sign-off run inside the session. So
+it was stopped 5 h 33 min into the run, since the final stage and the
+sign-off run could not have followed it in the time left. So
 ``make signoff`` did not finish: its ECO stage failed to complete.
 
 What this shows, for the next run:
@@ -151,3 +151,100 @@ database before the ECO (``5_3_fillcell.odb``) was taken through the
 flow's own final stage and GDS by ORFS's ``do-5_route do-5_route.sdc
 do-finish do-gds``, outside ``make``, and the whole sign-off run and the own
 checks were run on it from the clone's root.
+
+Own checks on that final layout (``make check-clocks``, ``idle-power``,
+``scan-shift``, ``reset-x`` and ``check-slvt``, with the final SPEF):
+
+::
+
+   clocks slow func: core_clk insertion       min 345.1 mean 392.4 max 457.7 ps over 17491 register clock pins, limit 350 ps  FAIL
+   clocks slow func: core_clk skew            112.6 ps global, max minus min late arrival over all 17491 register clock pins, limit 80 ps  FAIL
+   clocks slow func: register file clocks     min 344.4 max 399.1 ps, spread 54.7 ps over 30 pins of 15 macros, insertion limit 350 ps  FAIL
+   clocks slow func: lane_clk insertion       min 176.8 mean 206.1 max 226.0 ps over 100 register clock pins, limit 350 ps  PASS
+   clocks slow func: lane 0 window            min -22.7 max +26.2 ps over 17 outputs, common path credit 31.8 to 31.8 ps, limit +/-40 ps  PASS
+   clocks slow func: lane 1 window            min -15.4 max +38.3 ps over 17 outputs, common path credit 25.8 to 30.3 ps, limit +/-40 ps  PASS
+   clocks slow func: lane 2 window            min -20.6 max +17.5 ps over 17 outputs, common path credit 22.7 to 27.3 ps, limit +/-40 ps  PASS
+   clocks slow func: lane 3 window            min -18.6 max +21.8 ps over 17 outputs, common path credit 22.7 to 28.0 ps, limit +/-40 ps  PASS
+   clocks slow func: forwarded clock spread   41.0 ps, late arrivals 324.0 303.6 283.0 287.8 ps at phy_lane0_clk to phy_lane3_clk, limit 150 ps  PASS
+   clocks fast func: core_clk insertion       min 208.7 mean 245.8 max 287.0 ps over 17491 register clock pins, limit 350 ps  PASS
+   clocks fast func: core_clk skew            78.4 ps global, max minus min late arrival over all 17491 register clock pins, limit 80 ps  PASS
+   clocks fast func: lane 1 window            min -6.3 max +30.4 ps over 17 outputs, common path credit 15.2 to 18.0 ps, limit +/-40 ps  PASS
+   clocks fast func: forwarded clock spread   34.0 ps, late arrivals 203.2 185.2 169.2 174.6 ps at phy_lane0_clk to phy_lane3_clk, limit 150 ps  PASS
+   workload       5.6281     2.3758     0.2723     8.2762       100.0%
+   idle           0.6523     0.2140     0.3152     1.1815       100.0%
+   idle to workload ratio 14.28% (limit 15%)
+   SCAN-SHIFT PASS      (ten chains, 17,757 flops)
+   RESET-X PASS
+   slvt check: 7556 of 117915 cells SLVT, 6.41%, limit 28%
+
+Against r06, the routed lane windows now pass in all four lanes at both
+corners (the buffered delay of 5789b5b; lane 1's outlier output of r07 ended
+at +38.3 ps, 1.7 ps inside), and the idle ratio passes routed and extracted
+(14.28%, 0.72 points of margin). ``core_clk`` insertion and skew still miss
+at SS for the reason in r06 (two gate levels in series), and pass at FF.
+
+Whole sign-off run on that layout
+---------------------------------
+
+``signoff run signoff/whanganui_ssm.toml --out build/signoff/full --record``
+from the clone's root, 25 minutes, which wrote ``runs/signoff.csv``:
+
+::
+
+   OPEN  electrical   11 of 13 items passed, 489 s
+           fail slew/func/FF: 15 pins over; worst _109439_/A2 0.3335 ns (at most 0.32), _109479_/A2 0.3334 ns (at most 0.32)
+   OPEN  slack        32 of 39 items passed, 499 s
+           fail setup/func/SS: -0.030484 ns (at least 0), gen_slice[0].u_slice.gen_substream[1].u_balance_fifo.read_entry[1]_reg/QN to _173423_/ENA; 1 of 37212 endpoints miss, by 0.03048 ns in all
+           fail hold/func/SS: -0.048243 ns (at least 0), u_config.irq_write_value[1]_reg/QN to u_config.apb_irq_enable[3]_reg/SI; 498 of 37191 endpoints miss, by 4.632 ns in all
+           fail hold/func/FF: -0.055127 ns (at least 0), gen_slice[2].u_slice.gen_substream[3].u_balance_fifo.slot_entry[5]_reg/QN to gen_slice[2].u_slice.gen_substream[3].u_packer.write_entry[4]_reg/SI; 2038 of 37191 endpoints miss, by 17.88 ns in all
+   PASS  ir           2 of 2 items passed, 1026 s
+   PASS  routing      6 of 6 items passed, 1193 s
+   FAIL  rtl          7 of 8 items passed, 1370 s
+           fail pending/*: nothing fails under the pending row whanganui_ssm:rtl: remove the row
+   OPEN  clocks       20 of 22 items passed, 1521 s
+           fail slew/func/TT: 104.14 ps (at most 60), gen_slice[0].u_slice.u_chunk_writer.fill[1]_reg/CLK; 109 of 17763 pins over
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row whanganui_ssm:record: remove the row
+   SIGNOFF FAIL whanganui_ssm (not signed off): 24 passed; failed: rtl, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The verdict is FAIL only because rtl and record now pass their own items
+while the pending list still held rows for them; both rows are removed. With
+them gone, what fails is on the pending list: slack, clocks and electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r06 (trial netlist, routed)
+     - r08 (frozen RTL, routed, before the ECO)
+   * - setup at SS / TT / FF
+     - -56.3 / +51.7 / +40.2 ps
+     - -30.5 / +5.9 / +8.6 ps
+   * - hold at SS / TT / FF
+     - -109.1 / -91.4 / -82.0 ps
+     - -48.2 / -52.7 / -55.1 ps (2,038 endpoints at FF)
+   * - clock pin slew at TT
+     - 101.6 ps, 4,631 pins over 60 ps
+     - 104.1 ps, 109 pins over
+   * - electrical
+     - 58 to 63 test-enable pins at 0.387 ns; five scan ports unbuffered
+     - 15 pins at 0.3335 ns at FF only; every port buffered
+   * - cells, utilization
+     - 113,985, 59.8%
+     - 117,915, 61.4%
+   * - wire, vias
+     - 613,320 um, 1,133,814
+     - 630,668 um, 1,182,338
+   * - power (workload, TT), IR drop
+     - 58.2 mW, 1.02%
+     - 51.7 mW (44.3 in the register files), 1.05% (7.4 mV)
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+
+The port buffers and the larger direct clock gates removed the misses they
+were made for: 109 clock pins remain over the slew limit, against 4,631
+(their drivers were not read in this run), and the test-enable slews are
+gone. The worst setup path
+ends on a clock gate's enable, where the gate's own setup time comes on top;
+hold is now mostly the ECO's work that did not finish.

@@ -24,34 +24,36 @@ two fixes, through the designed clock tree, global route with no overflow and
 detailed route with no violation to GDS. Its timing, clock targets, lane
 windows and idle ratio miss (see Open items). Run r08, one `make signoff`
 from a clean clone of eefe24a, routed the frozen RTL with no violation and
-went on to the ECO stage on the routed database (see runs/).
+went on to the ECO stage on the routed database, whose detailed route
+stopped on DRT-1231 and was not completed; the routed database before the ECO was taken to
+the final layout, the whole sign-off run and the own checks (see runs/).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS | 1.176 ns | -56.3 ps routed, extracted (37 endpoints), not met | r06, b44bf7e |
-| hold at SS and FF | no negative slack | routed: -119.0 ps at SS (818 endpoints), -78.6 ps at FF (2,034), mostly scan inputs, not met | r06, b44bf7e |
+| `core_clk` setup at SS | 1.176 ns | frozen RTL, routed, extracted: -30.5 ps on 1 endpoint (a balance FIFO read pointer to a clock gate's enable), not met; +5.9 ps at TT, +8.6 ps at FF | r08 before the ECO, eefe24a |
+| hold at SS and FF | no negative slack | frozen RTL, routed: -48.2 ps at SS (498 endpoints), -55.1 ps at FF (2,038), mostly scan inputs, not met; the ECO stage that mends them did not finish | r08 before the ECO, eefe24a |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
-| `core_clk` insertion | at most 350 ps | routed: 469 ps at SS, not met; 314 ps at FF | r06, b44bf7e |
-| `core_clk` skew | at most 80 ps | routed: 124 ps at SS, 101 ps at FF, not met | r06, b44bf7e |
-| `lane_clk` insertion | at most 350 ps | routed: 179 ps at SS, 108 ps at FF | r06, b44bf7e |
-| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL after the tree: -21.6 to +44.7 ps at SS, lane 1 not met by 4.7 ps on one output; -12.1 to +36.8 ps at FF (placement estimate). Routed r06, with the old delay: -87 to -33 ps at SS, not met | r07, ee0060d; r06 |
-| four forwarded clocks | within 150 ps | routed: 13.4 ps at SS, 12.0 ps at FF | r06, b44bf7e |
+| `core_clk` insertion | at most 350 ps | frozen RTL, routed: 458 ps at SS (mean 392), not met; 287 ps at FF; register file pins 344 to 399 ps at SS, not met | r08 before the ECO, eefe24a |
+| `core_clk` skew | at most 80 ps | frozen RTL, routed: 112.6 ps at SS, not met; 78.4 ps at FF | r08 before the ECO, eefe24a |
+| `lane_clk` insertion | at most 350 ps | frozen RTL, routed: 226 ps at SS, 151 ps at FF | r08 before the ECO, eefe24a |
+| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, routed: -22.7 to +38.3 ps at SS, -10.7 to +30.4 ps at FF, all four lanes | r08 before the ECO, eefe24a |
+| four forwarded clocks | within 150 ps | frozen RTL, routed: 41.0 ps at SS, 34.0 ps at FF | r08 before the ECO, eefe24a |
 | routing | no overflow, no violation | frozen RTL: global route 0 overflow (24.63% used); detailed route 0 violations, 630,668 um, 1,182,338 vias | r08, eefe24a |
 | lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, d8c885f |
 | groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, d8c885f |
 | testbench on the RTL | all runs pass | 12 of 12 pass | bench, d8c885f |
 | RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches (in CI) | coverage, ee0060d |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, ee0060d |
-| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 113,985 after the tree with 16,860 hold buffers | d8c885f; r06 |
+| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 117,915 on its final layout, with 16,829 hold buffers | d8c885f; r08 |
 | outline | 2:3 at 53% starting utilization | see RTL freeze | d8c885f |
-| SLVT share | at most 28% of cells | 4.88% of 113,985 cells on the final layout (`make check-slvt`) | r06, b44bf7e |
+| SLVT share | at most 28% of cells | 6.41% of 117,915 cells on the final layout of the frozen RTL (`make check-slvt`) | r08 before the ECO, eefe24a |
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
-| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) pass on the final netlist (`make scan-shift`) | r06, b44bf7e |
-| static IR drop | 3% per rail | 1.02% (7.1 mV), fed at the M9 straps | r06 whole sign-off run, b44bf7e |
-| idle to full-load standard-cell power | at most 15% | frozen RTL after the tree: 14.33%, estimated parasitics. Routed r06, without the fixes of 5789b5b and d8c885f: 24.9%, not met | r07, ee0060d; r06 |
-| sign-off | SIGNOFF PASS | whole run on the r06 layout: FAIL. 24 checks pass on their own items and 4 are N/A (among the passes gatesim, equiv, crossings, routing, DRC with 0 violations, LVS, power, IR 1.02%); rtl (layout older than the frozen RTL), structure, slack, clocks, electrical and record miss | r06, b44bf7e; configuration of a37afdb |
+| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) pass on the final netlist of the frozen RTL (`make scan-shift`) | r08 before the ECO, eefe24a |
+| static IR drop | 3% per rail | 1.05% (7.4 mV), fed at the M9 straps | r08 whole sign-off run, eefe24a |
+| idle to full-load standard-cell power | at most 15% | frozen RTL, routed and extracted: 14.28% (1.182 of 8.276 mW at TT) | r08 before the ECO, eefe24a |
+| sign-off | SIGNOFF PASS | whole run on the frozen RTL's final layout before the ECO: FAIL only on two stale pending rows (rtl and record now pass; the rows are removed since). 24 checks pass (rtl, structure, gatesim, equiv, crossings 11 of 11, routing, DRC with 0 violations, LVS, power 51.7 mW, IR 1.05%, record among them), 5 are N/A; slack, clocks (clock pin slew 104.1 ps at TT on 109 pins) and electrical (15 pins at 0.3335 ns at FF) are open | r08 before the ECO, eefe24a |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
@@ -118,22 +120,26 @@ macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- The frozen RTL is routed (r08, 0 violations); its ECO stage, final layout
-  and whole sign-off run are recorded in runs/ as far as they ran. The
-  last whole sign-off run (r06) is of the trial netlist. The whole
-  sign-off run on it fails on rtl, slack, clocks (clock pin slew 101.6 ps at
-  TT against 60 ps), electrical (slew on the clock gates' test enables, five
-  scan ports without a buffer) and record.
-- The clock tree misses its targets: 570 ps of `core_clk` insertion and
-  147 ps of skew at SS (placement estimate, r07). An ICG takes 60 to 135 ps at
-  SS with real loads, so two gate levels in series do not fit the 350 ps cap.
-- Hold: 16,860 hold buffers at the tree stage and 2,107 misses at FF after
-  global route, mostly scan inputs stitched across clock leaves before the
-  tree. The chains should be restitched by clock leaf after the tree.
-- Lane windows after the tree of the frozen RTL (r07) pass at FF and in
-  three lanes at SS; one output of lane 1 is 4.7 ps outside at SS. The idle
-  ratio is 14.33% there. Both rest on estimated parasitics and need the
-  routed layout.
+- `make signoff` ran once from a clean checkout (r08) and routed the frozen
+  RTL with no violation, but its ECO stage did not finish: the ECO's
+  detailed route is a second full pass over the die (3,464 changed cells),
+  and it stopped on a pin without an access point (DRT-1231) in its third
+  iteration. The figures of r08 are of the routed database before the ECO.
+  The whole sign-off run there leaves slack (setup -30.5 ps at SS on one
+  endpoint, hold -55.1 ps at FF on 2,038 endpoints), clocks (clock pin slew
+  104.1 ps at TT on 109 pins) and electrical (15 pins 14 ps over the slew
+  limit at FF) open.
+- The clock tree misses its targets at SS: 457.7 ps of `core_clk`
+  insertion and 112.6 ps of skew on the routed frozen RTL (r08; 287.0 ps and
+  78.4 ps at FF pass). An ICG takes 60 to 135 ps at SS with real loads, so
+  two gate levels in series do not fit the 350 ps cap.
+- Hold: 16,829 hold buffers at the tree stage and 2,281 endpoints left for
+  the ECO (r08), mostly scan inputs stitched across clock leaves before the
+  tree. The chains should be restitched by clock leaf after the tree, so
+  that the ECO edits tens of cells, not thousands.
+- Lane windows (all four lanes within -22.7 to +38.3 ps at SS) and the idle
+  ratio (14.28%) pass on the routed and extracted frozen RTL (r08); their
+  margins are 1.7 ps and 0.72 points.
 - The synthesized size is 1.7 times the plan's estimate (run r01).
 - `make views` (GDS, netlist, SPEF, SDC, abstract LEF, a Liberty timing
   model per corner) has run only on the tree-stage database.
