@@ -26,7 +26,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/global_place
 CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/cts.mk $(addprefix $(FLOW_DIR)/scripts/,clock_tree.tcl clock_tree_repair.tcl)
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/route.mk
 ROUTE_INPUTS = $(FLOW_STAMPS)/global_route
-ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/eco.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco.tcl)
 FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/pdn.tcl
 
 .PHONY: flow-inputs-changed
@@ -65,7 +65,12 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	$(ORFS) vars
 	cd $(FLOW_HOME) && FLOW_VARIABLES=$(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl \
-	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco.odb NUM_CORES=$(NUM_CORES) \
+	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_3_fillcell.spef \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/eco_extract.tcl \
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/whanganui_ssm/base/5_4_eco_extract.log
+	cd $(FLOW_HOME) && FLOW_VARIABLES=$(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl \
+	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_3_fillcell.spef \
+	  ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco.odb NUM_CORES=$(NUM_CORES) \
 	  openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/eco.tcl \
 	  2>&1 | tee $(FLOW_WORK)/logs/asap7/whanganui_ssm/base/5_4_eco.log
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@

@@ -9,13 +9,23 @@ set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 set_thread_count $::env(NUM_CORES)
 
-# parasitics from the global routes
-# extraction would drop the router's patches from the database that this
-# stage writes, so the final report extracts once the database is written
+# parasitics
+# extracted from the routed database in a session of its own (eco_extract.tcl),
+# and read for each corner. the estimate of the global routes read 2,281 hold
+# misses and missed slews that the routed wires had (runs r06 and r08).
+if {![file exists $::env(ECO_SPEF)]} {
+  error "ECO: no extracted parasitics at $::env(ECO_SPEF)"
+}
+# the estimate is set first, so that nets which the repairs below create or
+# change are estimated from their global routes; the extraction then
+# stands for every net that the database already had
 if {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
+}
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $::env(ECO_SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -36,9 +46,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-# no wire longer than 40 um: the estimate misses the slew of long routed
-# wires (run r06: 371 ps read at sign-off on a net it put under the limit)
-repair_design -max_wire_length 40
+# slew and load with the extracted parasitics. the 40 um wire cap of the
+# tree stage is not repeated here: it stood in for slews that the estimate
+# missed, and it buffered 505 nets in run r08 that met their limits.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_buffer_percent 1 -skip_last_gasp -verbose
 
 # hold misses
@@ -123,13 +134,23 @@ if {[llength $changed] > 0} {
   }
   global_route -end_incremental
 
+  # the flow's own route settings
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
+                           VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                           VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      lappend route_args $flag $::env($variable)
+    }
+  }
   # the router can stop on a pin of an untouched net that lost its access
-  # point beside a new cell (DRT-1231, seen on run r06's ECO). that net's
-  # wires are destroyed too and the route is run again, at most twice more.
+  # point beside a new cell (DRT-1231, seen on the ECOs of runs r06 and r08).
+  # that net's wires are destroyed too and the route is run again, at most
+  # twice more.
   set routed 0
   for {set round 1} {$round <= 3} {incr round} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route {*}$route_args} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
       set routed 1
@@ -157,6 +178,7 @@ if {[llength $changed] > 0} {
   if {!$routed} {
     error "ECO detailed route did not finish in three rounds"
   }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
