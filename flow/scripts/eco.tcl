@@ -24,8 +24,8 @@ if {[grt::have_routes]} {
 } else {
   estimate_parasitics -placement
 }
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $::env(ECO_SPEF)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min
