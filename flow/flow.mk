@@ -23,10 +23,10 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_DIR)/pin_order_east.txt \
                    $(addprefix $(FLOW_DIR)/scripts/,floorplan.tcl scan_replace.tcl pins.tcl macros.tcl pdn.tcl)
 GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(addprefix $(FLOW_DIR)/scripts/,lane_clusters.tcl scan_stitch.tcl)
 PLACE_INPUTS = $(FLOW_STAMPS)/global_place
-CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/cts.mk $(addprefix $(FLOW_DIR)/scripts/,clock_tree.tcl clock_tree_repair.tcl)
+CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/cts.mk $(addprefix $(FLOW_DIR)/scripts/,clock_tree.tcl clock_tree_repair.tcl hold_mend.tcl)
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/route.mk
 ROUTE_INPUTS = $(FLOW_STAMPS)/global_route
-ECO_INPUTS = $(FLOW_STAMPS)/route $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco.tcl)
+ECO_INPUTS = $(FLOW_STAMPS)/route $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco.tcl hold_mend.tcl)
 FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/pdn.tcl
 
 .PHONY: flow-inputs-changed

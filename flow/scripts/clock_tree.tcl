@@ -39,8 +39,11 @@ foreach port {core_clk lane_clk apb_clk} {
 # padded every branch to the deepest one. a gate whose registers are many or
 # spread out still gets a tree. the gates that drive directly become the
 # largest gate of the kit: as ICGx3 their 25 registers read up to 93 ps of
-# clock slew at TT after routing (run r06, limit 60 ps); as ICGx8DC none
-# read over 60 ps in the placement estimate of run r07's tree.
+# clock slew at TT after routing (run r06, limit 60 ps). as ICGx8DC, the
+# gates whose registers spread over 27 to 30 um still read up to 104 ps
+# after routing (run r08: 96 of the 114 pins that an own read at TT found
+# over 60 ps), so a gate whose registers spread over more than 20 um gets a
+# tree.
 proc half_perimeter {net} {
   set xs {}
   set ys {}
@@ -78,7 +81,7 @@ while {[llength $pending] > 0} {
       continue
     }
     set fanout [llength [$output getITerms]]
-    if {[regexp {u_[a-z_]*gate[./]u_icg$} $name] || $fanout > 40 || [half_perimeter $output] > 30} {
+    if {[regexp {u_[a-z_]*gate[./]u_icg$} $name] || $fanout > 40 || [half_perimeter $output] > 20} {
       lappend tree_nets $output
       lappend pending $output
     } else {

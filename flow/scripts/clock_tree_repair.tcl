@@ -243,6 +243,24 @@ repair_timing_helper -max_buffer_percent 25
 report_worst_slack -max
 report_worst_slack -min
 
+# hold left by the resizer
+# the endpoints that its repair leaves under the margin get buffer chains at
+# their own pins, so that hold is met before routing and the ECO stage after
+# routing has tens of cells to place, not thousands (run r08: 2,281). a
+# chain may fall short where its buffers are faster than planned, so the
+# endpoints are read again, up to three passes (one pass left 210 endpoints
+# at -21.5 ps on r08's placement).
+source [file join [file dirname [info script]] hold_mend.tcl]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  lassign [mend_hold $::env(HOLD_SLACK_MARGIN)] misses mended
+  utl::info FLW 939 "pass $pass: $misses hold endpoints under the margin after repair, $mended mended with buffer chains"
+  estimate_parasitics -placement
+  if {$mended == 0} {
+    break
+  }
+}
+report_worst_slack -min
+
 # legalize
 detailed_placement
 check_placement -verbose

@@ -53,46 +53,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_buffer_percent 1 -skip_last_gasp -verbose
 
 # hold misses
-# each failing endpoint gets a chain of hold buffers in front of its pin, as
-# long as the pin's setup slack at the slow corner allows. output ports are
-# left alone, since the lane pins are judged one corner at a time.
-proc worst_slack {pin delay} {
-  set path [lindex [find_timing_paths -to $pin -path_delay $delay] 0]
-  if {$path eq ""} {
-    return 1e30
-  }
-  return [get_property $path slack]
-}
-
-# the paths are read before any edit, since an edit frees them
-set misses {}
-foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max -0.0] {
-  set pin [get_property $path endpoint]
-  if {[llength [get_ports -quiet [get_full_name $pin]]] == 0} {
-    lappend misses [list [get_full_name $pin] [get_property $path slack]]
-  }
-}
-set candidates {}
-foreach miss $misses {
-  lassign $miss name slack
-  set count [expr {min(6, int(ceil(-$slack / 20.0)))}]
-  if {[worst_slack [get_pins $name] max] >= 100.0 * $count} {
-    lappend candidates [list $name $count]
-  }
-}
-
-set mended 0
-foreach candidate $candidates {
-  lassign $candidate name count
-  set pin [get_pins $name]
-  set loads $pin
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -load_pins $loads -buffer_cell HB1xp67_ASAP7_75t_L -buffer_name hold_mend
-    set loads [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] -filter "direction == input"]
-  }
-  incr mended
-}
-utl::info FLW 952 "[llength $misses] hold endpoints fail, $mended mended with buffer chains"
+source [file join [file dirname [info script]] hold_mend.tcl]
+lassign [mend_hold 0] misses mended
+utl::info FLW 952 "$misses hold endpoints fail, $mended mended with buffer chains"
 
 set changed {}
 foreach inst [$block getInsts] {
