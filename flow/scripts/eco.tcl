@@ -35,8 +35,8 @@ report_tns
 # the lane pins are judged with one corner loaded, as for the tree: with both
 # loaded, their generated clocks mix the corners. run r09's ECO read -125 ps
 # of setup there (sign-off passes them) and resized 301 cells while a lane
-# pin stayed its worst endpoint, so
-# neither setup nor hold is repaired at the lane pins in this stage.
+# pin stayed its worst endpoint, so neither setup nor hold is repaired at
+# the lane pins in this stage.
 set_false_path -hold -to [get_ports {phy_lane*_data* phy_lane*_hs_req}]
 set_false_path -setup -to [get_ports {phy_lane*_data* phy_lane*_hs_req}]
 
