@@ -82,10 +82,35 @@ foreach entry $::sram_clock_pins {
   }
   if {$best eq "NULL"} {
     utl::warn FLW 932 "no leaf net under $root_name for $inst_name/$pin_name, pin left on its root net"
-    set best [$block findNet $root_name]
+    $iterm connect [$block findNet $root_name]
+    continue
   }
-  $iterm connect $best
-  utl::info FLW 933 "$inst_name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its buffer"
+  # a register file's clock pin loads 25 fF, as much as forty flops, so the
+  # pins of one macro get a leaf buffer of their own, beside the chosen
+  # leaf's buffer and fed from the same net. on the leaf itself they slowed
+  # its flops' clock to 100 ps of slew at TT (run r08, limit 60 ps).
+  set leaf_buffer [[net_driver $best] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]] || $feed eq "NULL"} {
+    $iterm connect $best
+    utl::info FLW 933 "$inst_name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its buffer"
+    continue
+  }
+  set key "$inst_name [$best getName]"
+  if {![info exists ::sram_leaf($key)]} {
+    set index [array size ::sram_leaf]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buf_$index"]
+    set net [odb::dbNet_create $block "sram_clock_net_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    lassign [$leaf_buffer getLocation] x y
+    $buffer setLocation [expr {($x + $pin_x) / 2}] $y
+    $buffer setPlacementStatus PLACED
+    set ::sram_leaf($key) $net
+  }
+  $iterm connect $::sram_leaf($key)
+  utl::info FLW 933 "$inst_name/$pin_name on [$::sram_leaf($key) getName], fed beside [$best getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its buffer"
 }
 
 # forwarded lane clocks
