@@ -96,3 +96,26 @@ compares later runs with it.
      - 0 (24.63% of resources used)
      - 0 (router and DRC)
      - die 33,934 um2, 117,915 cells, 61.4% utilization
+   * - r09 ``make signoff`` continued on r08's build, ECO stage on
+       extracted parasitics
+     - 1da759b (RTL d8c885f)
+     - ECO stage: 2,526 cells changed; its detailed route stopped on
+       DRT-1231 in the third iteration of rounds 1 and 2 (two different
+       pins); stopped in round 3, not completed
+     - -125.4 (ECO session, lane pins, both corners)
+     - -7,226 (ECO session)
+     - -55.8 (ECO session, extracted, 2,117 endpoints)
+     - n/a (routed database of r08)
+     - 3,382 open when round 1 stopped
+     - as r08
+   * - r10 hold mended before the detailed route, trial on r08's placement
+     - 6bf6439, 92604d3, 3a043f7 (RTL d8c885f)
+     - global route
+     - -120.4 (flow session, both corners)
+     - not read
+     - -3.8 at global route (flow session), 2,275 endpoints under 0 for
+       r08 there
+     - 0 (25.14% of resources used)
+     - n/a
+     - 130,165 instances at global route (fill and taps not counted), 11,799
+       chain buffers beside 17,188 of the resizer

@@ -25,15 +25,21 @@ detailed route with no violation to GDS. Its timing, clock targets, lane
 windows and idle ratio miss (see Open items). Run r08, one `make signoff`
 from a clean clone of eefe24a, routed the frozen RTL with no violation and
 went on to the ECO stage on the routed database, whose detailed route
-stopped on DRT-1231 and was not completed; the routed database before the ECO was taken to
-the final layout, the whole sign-off run and the own checks (see runs/).
+stopped on DRT-1231 and was not completed; the routed database before the
+ECO was taken to the final layout, the whole sign-off run and the own checks
+(see runs/). Run r09 continued that build with an ECO stage on extracted
+parasitics (1da759b); its detailed route stopped on DRT-1231 in two rounds,
+first on r08's pin and then on another, and `make signoff` has still not
+finished. Run r10 moved the
+hold repair before the detailed route (tree and global route stages) and
+left -3.8 ps at global route on r08's placement; it is not yet routed.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | `core_clk` setup at SS | 1.176 ns | frozen RTL, routed, extracted: -30.5 ps on 1 endpoint (a balance FIFO read pointer to a clock gate's enable), not met; +5.9 ps at TT, +8.6 ps at FF | r08 before the ECO, eefe24a |
-| hold at SS and FF | no negative slack | frozen RTL, routed: -48.2 ps at SS (498 endpoints), -55.1 ps at FF (2,038), mostly scan inputs, not met; the ECO stage that mends them did not finish | r08 before the ECO, eefe24a |
+| hold at SS and FF | no negative slack | frozen RTL, routed: -48.2 ps at SS (498 endpoints), -55.1 ps at FF (2,038), mostly scan inputs, not met; the ECO stage that mends them did not finish (r08, r09). With chains at the tree and global route stages: -3.8 ps at global route, both corners, flow estimate (not routed) | r08 before the ECO, eefe24a; r10, 92604d3 |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
 | `core_clk` insertion | at most 350 ps | frozen RTL, routed: 458 ps at SS (mean 392), not met; 287 ps at FF; register file pins 344 to 399 ps at SS, not met | r08 before the ECO, eefe24a |
 | `core_clk` skew | at most 80 ps | frozen RTL, routed: 112.6 ps at SS, not met; 78.4 ps at FF | r08 before the ECO, eefe24a |
@@ -122,21 +128,34 @@ Every miss stands in `signoff/pending`. The main ones:
 
 - `make signoff` ran once from a clean checkout (r08) and routed the frozen
   RTL with no violation, but its ECO stage did not finish: the ECO's
-  detailed route is a second full pass over the die (3,464 changed cells),
-  and it stopped on a pin without an access point (DRT-1231) in its third
-  iteration. The figures of r08 are of the routed database before the ECO.
-  The whole sign-off run there leaves slack (setup -30.5 ps at SS on one
-  endpoint, hold -55.1 ps at FF on 2,038 endpoints), clocks (clock pin slew
-  104.1 ps at TT on 109 pins) and electrical (15 pins 14 ps over the slew
-  limit at FF) open.
+  detailed route is a second full pass over the die (3,464 changed cells in
+  r08, 2,526 with extracted parasitics in r09), and it stops on a pin
+  without an access point (DRT-1231) in its third iteration, the last one in
+  which the router keeps the existing wires. In r09 it stopped so in two
+  rounds, on two different pins, after about 1 h 30 min each; every signal
+  pin had an access point when pin access was run before the route, so the
+  pins cannot be listed beforehand that way. The figures of r08 are of the
+  routed database before the ECO. The whole sign-off run there leaves slack
+  (setup -30.5 ps at SS on one endpoint, hold -55.1 ps at FF on 2,038
+  endpoints), clocks (clock pin slew 104.1 ps at TT on 109 pins) and
+  electrical (15 pins 14 ps over the slew limit at FF) open.
 - The clock tree misses its targets at SS: 457.7 ps of `core_clk`
   insertion and 112.6 ps of skew on the routed frozen RTL (r08; 287.0 ps and
   78.4 ps at FF pass). An ICG takes 60 to 135 ps at SS with real loads, so
   two gate levels in series do not fit the 350 ps cap.
 - Hold: 16,829 hold buffers at the tree stage and 2,281 endpoints left for
-  the ECO (r08), mostly scan inputs stitched across clock leaves before the
-  tree. The chains should be restitched by clock leaf after the tree, so
-  that the ECO edits tens of cells, not thousands.
+  the ECO (r08), mostly scan inputs, whose own path gives about 8 ps of hold
+  slack against the 8 ps margin. The tree and global route stages now mend
+  what the resizer leaves with buffer chains at the failing pins (r10: -3.8
+  ps left at global route, with 11,799 chain buffers), so that the ECO
+  should edit tens of cells; this is not yet shown on a routed layout.
+- Clock pin slew: the direct-driving gates with registers spread over more
+  than 20 um now get a tree, and each register file's clock pins a leaf
+  buffer of their own (r10, from an own read of r08's slow clock pins and
+  their drivers). The level-1 buffers of `core_clk`'s root tree still drive
+  the first-level gates where placement put them, up to 140 um apart
+  (106.7 ps at TT in the placement estimate); the specification puts those
+  gates beside the west pin.
 - Lane windows (all four lanes within -22.7 to +38.3 ps at SS) and the idle
   ratio (14.28%) pass on the routed and extracted frozen RTL (r08); their
   margins are 1.7 ps and 0.72 points.
