@@ -111,11 +111,11 @@ compares later runs with it.
    * - r10 hold mended before the detailed route, trial on r08's placement
      - 6bf6439, 92604d3, 3a043f7 (RTL d8c885f)
      - global route
-     - -120.4 (flow session, both corners)
+     - -118.9 (flow session, both corners)
      - not read
-     - -3.8 at global route (flow session), 2,275 endpoints under 0 for
-       r08 there
-     - 0 (25.14% of resources used)
+     - +5.1 at global route with 3a043f7 (-3.8 with 92604d3; flow
+       session), 2,275 endpoints under 0 for r08 there
+     - 0 (25.12% of resources used)
      - n/a
-     - 130,165 instances at global route (fill and taps not counted), 11,799
-       chain buffers beside 17,188 of the resizer
+     - 129,399 instances at global route (fill and taps not counted), 11,335
+       chain buffers beside about 17,000 of the resizer

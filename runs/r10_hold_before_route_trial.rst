@@ -121,3 +121,22 @@ so each drives up to 140 um of wire. The specification puts those gates
 beside the west pin; placing them there would shorten these wires and
 lengthen their enable paths, whose worst already misses setup at SS by
 30.5 ps (r08). This is not done.
+
+The global route stage was then run on that tree (``do-5_1_grt``, 4 threads,
+45 min), with the hold chains of 92604d3:
+
+::
+
+   Total          4467743       1122269           25.12%             0 /  0 /  0
+   worst slack min -100.18
+   [INFO FLW-0940] global route, pass 1: 2576 hold endpoints under the margin, 2571 mended with buffer chains
+   [INFO FLW-0940] global route, pass 2: 905 hold endpoints under the margin, 900 mended with buffer chains
+   [INFO FLW-0940] global route, pass 3: 272 hold endpoints under the margin, 267 mended with buffer chains
+   [INFO FLW-0941] global route: 4608 hold buffers added
+   worst slack min 5.06
+   worst slack max -118.87
+
+Hold is met at global route on the flow's own estimate, at both corners,
+with 4,608 buffers at this stage and 11,335 chain buffers in all (129,399
+instances, fill and taps not counted). This is the flow of 3a043f7, the one that
+the next ``make signoff`` runs.

@@ -31,15 +31,16 @@ ECO was taken to the final layout, the whole sign-off run and the own checks
 parasitics (1da759b); its detailed route stopped on DRT-1231 in two rounds,
 first on r08's pin and then on another, and `make signoff` has still not
 finished. Run r10 moved the
-hold repair before the detailed route (tree and global route stages) and
-left -3.8 ps at global route on r08's placement; it is not yet routed.
+hold repair before the detailed route (tree and global route stages): on
+r08's placement, hold is met at global route (+5.1 ps, flow estimate); it is
+not yet routed.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | `core_clk` setup at SS | 1.176 ns | frozen RTL, routed, extracted: -30.5 ps on 1 endpoint (a balance FIFO read pointer to a clock gate's enable), not met; +5.9 ps at TT, +8.6 ps at FF | r08 before the ECO, eefe24a |
-| hold at SS and FF | no negative slack | frozen RTL, routed: -48.2 ps at SS (498 endpoints), -55.1 ps at FF (2,038), mostly scan inputs, not met; the ECO stage that mends them did not finish (r08, r09). With chains at the tree and global route stages: -3.8 ps at global route, both corners, flow estimate (not routed) | r08 before the ECO, eefe24a; r10, 92604d3 |
+| hold at SS and FF | no negative slack | frozen RTL, routed: -48.2 ps at SS (498 endpoints), -55.1 ps at FF (2,038), mostly scan inputs, not met; the ECO stage that mends them did not finish (r08, r09). With chains at the tree and global route stages: +5.1 ps at global route, both corners, flow estimate (not routed) | r08 before the ECO, eefe24a; r10, 3a043f7 |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
 | `core_clk` insertion | at most 350 ps | frozen RTL, routed: 458 ps at SS (mean 392), not met; 287 ps at FF; register file pins 344 to 399 ps at SS, not met | r08 before the ECO, eefe24a |
 | `core_clk` skew | at most 80 ps | frozen RTL, routed: 112.6 ps at SS, not met; 78.4 ps at FF | r08 before the ECO, eefe24a |
@@ -146,8 +147,8 @@ Every miss stands in `signoff/pending`. The main ones:
 - Hold: 16,829 hold buffers at the tree stage and 2,281 endpoints left for
   the ECO (r08), mostly scan inputs, whose own path gives about 8 ps of hold
   slack against the 8 ps margin. The tree and global route stages now mend
-  what the resizer leaves with buffer chains at the failing pins (r10: -3.8
-  ps left at global route, with 11,799 chain buffers), so that the ECO
+  what the resizer leaves with buffer chains at the failing pins (r10: +5.1
+  ps at global route, with 11,335 chain buffers), so that the ECO
   should edit tens of cells; this is not yet shown on a routed layout.
 - Clock pin slew: the direct-driving gates with registers spread over more
   than 20 um now get a tree, and each register file's clock pins a leaf
