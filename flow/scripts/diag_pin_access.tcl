@@ -2,12 +2,13 @@
 # sourced in an ECO session at the point of its detailed route (run r09: the
 # ECO script of 1da759b up to its route, then this file). runs the router's
 # pin access and counts the signal pins of standard cells that have no
-# preferred access point; DIAG_PINS names pins to print in full. it sets no
-# pass or fail.
+# preferred access point; DIAG_PINS names pins to print in full, separated
+# by spaces and spelled as the database spells them. it sets no pass or
+# fail.
 pin_access
 set block [ord::get_db_block]
 if {[info exists ::env(DIAG_PINS)]} {
-  foreach name $::env(DIAG_PINS) {
+  foreach name [split $::env(DIAG_PINS)] {
     set slash [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
