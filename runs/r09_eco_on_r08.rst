@@ -88,3 +88,39 @@ included. The stop does not come from pin access; it comes later, when the
 router rips up a net that it had kept. So these pins cannot be listed
 beforehand this way, and each further round costs a full pass of the
 router's first iterations (about 1 h 30 min on this block).
+
+Fixed wires, a trial
+--------------------
+
+If the router stopped only where it rips up a net that the ECO had not
+touched, fixing those nets would avoid the stop. The ECO stage of 011685f
+(no repair at the lane pins) was run on r08's routed database in a session
+of its own on 8 threads, with one change before its detailed route: every
+net that kept its wires was given the wire type FIXED, so that the router
+cannot rip it up, and only one round was allowed. The script was a copy of
+``eco.tcl`` with that loop added; it was not committed, since it is not a
+stage of the flow.
+
+::
+
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO FLW-0952] 2117 hold endpoints fail, 2117 mended with buffer chains
+   [INFO FLW-0951] 2361 cells added or resized
+   [INFO FLW-0960] experiment: 116365 routed nets fixed
+   [INFO DRT-0199]   Number of violations = 4996.      (first iteration, 39 min)
+   [INFO DRT-0199]   Number of violations = 3244.      (second iteration, 36 min)
+   [ERROR DRT-1231] Pin gen_slice\[0\].u_slice.gen_substream\[0\].u_packer.write_data\[13\]_reg/SE does not have access point
+
+Without setup repair at the lane pins the stage resized one cell instead of
+301. The router stopped again on the same pin, 4 minutes into its third
+iteration, with every other wire fixed. So the stop does not come from
+ripping up a net that the ECO left alone: the pin's net is one that the
+router routes anew here (whether it is the net that the slew repair
+buffered was not read). The same pin stopped the ECOs of r08 and r09, with
+different edits, each time in the third iteration, the last one of the
+router's incremental mode; r08's full detailed route, which starts with no
+wires, routed it without a stop. Getting past it is the next run's first
+task: with hold mended before the detailed route (r10), the ECO stage
+should change tens of cells instead of thousands, and the stop depends on
+whether a rerouted net meets such a pin.

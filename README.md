@@ -135,7 +135,9 @@ Every miss stands in `signoff/pending`. The main ones:
   which the router keeps the existing wires. In r09 it stopped so in two
   rounds, on two different pins, after about 1 h 30 min each; every signal
   pin had an access point when pin access was run before the route, so the
-  pins cannot be listed beforehand that way. The figures of r08 are of the
+  pins cannot be listed beforehand that way, and with every other net's
+  wires fixed the router stopped on r08's pin again, on a net that it
+  routes anew. The figures of r08 are of the
   routed database before the ECO. The whole sign-off run there leaves slack
   (setup -30.5 ps at SS on one endpoint, hold -55.1 ps at FF on 2,038
   endpoints), clocks (clock pin slew 104.1 ps at TT on 109 pins) and
