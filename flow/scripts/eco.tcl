@@ -111,10 +111,14 @@ if {[llength $changed] > 0} {
       lappend route_args $flag $::env($variable)
     }
   }
-  # the router can stop on a pin of an untouched net that lost its access
-  # point beside a new cell (DRT-1231, seen on the ECOs of runs r06 and r08).
-  # that net's wires are destroyed too and the route is run again, at most
-  # twice more.
+  # the router can stop on a pin of a net that the edits did not touch
+  # (DRT-1231: a flop's scan enable in runs r08 and r09, and its scan input
+  # in r09's second round). the wires of every net of that pin's cell are
+  # then destroyed, clock nets too, and the route is run again, at most
+  # twice more. in r09, freeing the one net of the pin was followed by a
+  # stop on another flop's pin in the next round. the timed pins of both
+  # flops and their nets' timed loads had hold slack at 0 margin on r08's
+  # extraction, so neither got a chain of its own.
   set routed 0
   for {set round 1} {$round <= 3} {incr round} {
     utl::teeStringBegin
@@ -135,10 +139,15 @@ if {[llength $changed] > 0} {
       if {$inst eq "NULL"} {
         error "ECO detailed route: no instance for pin $name"
       }
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
+      if {[$inst findITerm [string range $name [expr {$slash + 1}] end]] eq "NULL"} {
+        error "ECO detailed route: no pin $name"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
       }
     }
     utl::warn FLW 953 "ECO detailed route round $round stopped on [expr {[llength $pins] / 2}] pins without access point, $freed nets freed"
