@@ -106,54 +106,37 @@ if {[llength $changed] > 0} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
   foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
                            VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-                           VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+                           VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+                           DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
     if {[info exists ::env($variable)] && $::env($variable) ne ""} {
       lappend route_args $flag $::env($variable)
     }
   }
-  # the router can stop on a pin of a net that the edits did not touch
-  # (DRT-1231: a flop's scan enable in runs r08 and r09, and its scan input
-  # in r09's second round). the wires of every net of that pin's cell are
-  # then destroyed, clock nets too, and the route is run again, at most
-  # twice more. in r09, freeing the one net of the pin was followed by a
-  # stop on another flop's pin in the next round. the timed pins of both
-  # flops and their nets' timed loads had hold slack at 0 margin on r08's
-  # extraction, so neither got a chain of its own.
-  set routed 0
-  for {set round 1} {$round <= 3} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      set routed 1
-      break
+  # the detailed route starts from no wires. on existing wires the router
+  # stopped on DRT-1231 (a pin without access point) at or in its third
+  # iteration every time: in the ECOs of r06 and r08, in both rounds of r09
+  # (about 2,500 cells changed), with every other net's wires fixed, and in
+  # r11 with 16 cells changed, on a flop's scan enable. freeing
+  # the stopped pin's nets and routing again only moved the stop to
+  # another pin (r09). the routes from no wires of r06, r08 and r11 ended
+  # with no violation and no such stop, so every signal wire is destroyed
+  # here and the nets are routed again on their guides, which the
+  # incremental global route has brought up to date for the touched nets.
+  # this costs a full detailed route (2 h 37 min in r11).
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0} {
-      error "ECO detailed route failed: $message"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
     }
-    set freed 0
-    foreach {match name} $pins {
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO detailed route: no instance for pin $name"
-      }
-      if {[$inst findITerm [string range $name [expr {$slash + 1}] end]] eq "NULL"} {
-        error "ECO detailed route: no pin $name"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr freed
-        }
-      }
-    }
-    utl::warn FLW 953 "ECO detailed route round $round stopped on [expr {[llength $pins] / 2}] pins without access point, $freed nets freed"
   }
-  if {!$routed} {
-    error "ECO detailed route did not finish in three rounds"
+  utl::info FLW 956 "wires of $freed nets destroyed, the detailed route starts from no wires"
+  if {[catch {detailed_route {*}$route_args} message]} {
+    error "ECO detailed route failed: $message"
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 }
