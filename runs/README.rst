@@ -5,7 +5,7 @@ One row for each run that decided something. Timing is at the slow corner
 (SS, 5% derate, locked uncertainties) with the parasitics of the stage
 reached; hold is at the fast corner. Records of each run are beside this
 table. ``signoff.csv`` is generated, not written by hand: ``signoff run
-signoff/whanganui_ssm.toml --record`` wrote it from the whole run of r08
+signoff/whanganui_ssm.toml --record`` wrote it from the whole run of r11
 (the routed frozen RTL before its ECO stage), and sign-off's record check
 compares later runs with it.
 
@@ -119,3 +119,16 @@ compares later runs with it.
      - n/a
      - 129,399 instances at global route (fill and taps not counted), 11,335
        chain buffers beside about 17,000 of the resizer
+   * - r11 ``make signoff`` from a clean clone, hold mended before the
+       detailed route
+     - d817793 (RTL d8c885f)
+     - detailed route from no wires clean; ECO stage (16 cells changed)
+       stopped on DRT-1231 in its route on existing wires, not completed;
+       the routed database before the ECO taken to the final layout, the
+       whole sign-off run and the own checks
+     - -20.0 at SS (sign-off, 5 endpoints)
+     - -44.3 at SS (sign-off)
+     - -3.7 at SS (1 endpoint), -6.4 at FF (6) (sign-off)
+     - 0 (25.12% of resources used)
+     - 0 (router and DRC)
+     - die 33,934 um2, 129,384 cells, 63.5% utilization

@@ -10,57 +10,54 @@ D-PHY lanes at 187.5 MHz. Software sets the picture and slice geometry over
 APB. It is one flat hard block in ASAP7, with 15 SRAMs, four clocks and two
 modes (`func` and scan `shift`).
 
-![routed layout, run r08](runs/6_final.png)
+![routed layout, run r11](runs/6_final.png)
 
-The picture is the routed and filled layout of the frozen RTL, run r08,
+The picture is the routed and filled layout of the frozen RTL, run r11,
 before its ECO stage: three slice
 bands, slice 0 at the north, each with its four balance FIFOs as two facing
 pairs and its chunk buffer at the east end, the encoder pins on the west edge
 and the PHY lanes on the east edge.
 
 **Status: not signed off.** The RTL is frozen at commit d8c885f (see RTL
-freeze below). Run r06 took the trial netlist, one RTL commit before the last
-two fixes, through the designed clock tree, global route with no overflow and
-detailed route with no violation to GDS. Its timing, clock targets, lane
-windows and idle ratio miss (see Open items). Run r08, one `make signoff`
-from a clean clone of eefe24a, routed the frozen RTL with no violation and
-went on to the ECO stage on the routed database, whose detailed route
-stopped on DRT-1231 and was not completed; the routed database before the
-ECO was taken to the final layout, the whole sign-off run and the own checks
-(see runs/). Run r09 continued that build with an ECO stage on extracted
-parasitics (1da759b); its detailed route stopped on DRT-1231 in two rounds,
-first on r08's pin and then on another, and `make signoff` has still not
-finished. Run r10 moved the
-hold repair before the detailed route (tree and global route stages): on
-r08's placement, hold is met at global route (+5.1 ps, flow estimate); it is
-not yet routed.
+freeze below). `make signoff` from a clean clone has routed the frozen RTL
+with no violation twice (r08 at eefe24a, r11 at d817793), but it has not yet
+run to its end: its ECO stage, whose detailed route ran on the existing
+wires, stopped on DRT-1231 (a pin without access point) in every run (r08,
+r09, r11), also when the ECO changed only 16 cells (r11). The ECO stage now
+routes from no wires (5d66c8f), as every route from no wires ended clean;
+that is not yet run. Run r11 mends hold before the detailed route (tree and
+global route stages), and its routed database before the ECO, taken to the
+final layout, the whole sign-off run and the own checks, misses setup by
+20.0 ps at SS on 5 endpoints, hold by 6.4 ps at FF on 6, clock pin slew on
+1 pin and `core_clk` port skew on 3 registers, and the clock tree's own
+targets (see Open items and runs/).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS | 1.176 ns | frozen RTL, routed, extracted: -30.5 ps on 1 endpoint (a balance FIFO read pointer to a clock gate's enable), not met; +5.9 ps at TT, +8.6 ps at FF | r08 before the ECO, eefe24a |
-| hold at SS and FF | no negative slack | frozen RTL, routed: -48.2 ps at SS (498 endpoints), -55.1 ps at FF (2,038), mostly scan inputs, not met; the ECO stage that mends them did not finish (r08, r09). With chains at the tree and global route stages: +5.1 ps at global route, both corners, flow estimate (not routed) | r08 before the ECO, eefe24a; r10, 3a043f7 |
+| `core_clk` setup at SS | 1.176 ns | frozen RTL, routed, extracted: -20.0 ps on 5 endpoints (worst a balance FIFO read pointer to a clock gate's enable), not met; +6.4 ps at TT, +9.0 ps at FF; the ECO stage read -20.0 ps and repaired it to +1.9 ps in its own session, but did not finish | r11 before the ECO, d817793 |
+| hold at SS and FF | no negative slack | frozen RTL, routed, with chains at the tree and global route stages: -3.7 ps at SS (1 endpoint), -6.4 ps at FF (6), not met (r08 without them: -55.1 ps at FF on 2,038); the ECO stage that mends them did not finish | r11 before the ECO, d817793 |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
-| `core_clk` insertion | at most 350 ps | frozen RTL, routed: 458 ps at SS (mean 392), not met; 287 ps at FF; register file pins 344 to 399 ps at SS, not met | r08 before the ECO, eefe24a |
-| `core_clk` skew | at most 80 ps | frozen RTL, routed: 112.6 ps at SS, not met; 78.4 ps at FF | r08 before the ECO, eefe24a |
-| `lane_clk` insertion | at most 350 ps | frozen RTL, routed: 226 ps at SS, 151 ps at FF | r08 before the ECO, eefe24a |
-| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, routed: -22.7 to +38.3 ps at SS, -10.7 to +30.4 ps at FF, all four lanes | r08 before the ECO, eefe24a |
-| four forwarded clocks | within 150 ps | frozen RTL, routed: 41.0 ps at SS, 34.0 ps at FF | r08 before the ECO, eefe24a |
-| routing | no overflow, no violation | frozen RTL: global route 0 overflow (24.63% used); detailed route 0 violations, 630,668 um, 1,182,338 vias | r08, eefe24a |
+| `core_clk` insertion | at most 350 ps | frozen RTL, routed: 522.7 ps at SS (mean 404.5), not met (457.7 in r08); 347.7 ps at FF; register file pins 345.3 to 412.9 ps at SS, not met | r11 before the ECO, d817793 |
+| `core_clk` skew | at most 80 ps | frozen RTL, routed: 170.0 ps at SS, 133.3 ps at FF, not met (112.6 and 78.4 ps in r08) | r11 before the ECO, d817793 |
+| `lane_clk` insertion | at most 350 ps | frozen RTL, routed: 200.8 ps at SS, 128.5 ps at FF | r11 before the ECO, d817793 |
+| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, routed: -29.2 to +37.7 ps at SS, -13.3 to +30.0 ps at FF, all four lanes | r11 before the ECO, d817793 |
+| four forwarded clocks | within 150 ps | frozen RTL, routed: 29.5 ps at SS, 21.5 ps at FF | r11 before the ECO, d817793 |
+| routing | no overflow, no violation | frozen RTL: global route 0 overflow (25.12% used); detailed route 0 violations, 652,779 um, 1,253,689 vias | r11, d817793 |
 | lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, d8c885f |
 | groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, d8c885f |
 | testbench on the RTL | all runs pass | 12 of 12 pass | bench, d8c885f |
 | RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches (in CI) | coverage, ee0060d |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, ee0060d |
-| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 117,915 on its final layout, with 16,829 hold buffers | d8c885f; r08 |
+| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 129,384 on its final layout, with 16,863 hold buffers of the resizer and 10,674 chain buffers | d8c885f; r11 |
 | outline | 2:3 at 53% starting utilization | see RTL freeze | d8c885f |
-| SLVT share | at most 28% of cells | 6.41% of 117,915 cells on the final layout of the frozen RTL (`make check-slvt`) | r08 before the ECO, eefe24a |
+| SLVT share | at most 28% of cells | 5.81% of 129,384 cells on the final layout of the frozen RTL (`make check-slvt`) | r11 before the ECO, d817793 |
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
-| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) pass on the final netlist of the frozen RTL (`make scan-shift`) | r08 before the ECO, eefe24a |
-| static IR drop | 3% per rail | 1.05% (7.4 mV), fed at the M9 straps | r08 whole sign-off run, eefe24a |
-| idle to full-load standard-cell power | at most 15% | frozen RTL, routed and extracted: 14.28% (1.182 of 8.276 mW at TT) | r08 before the ECO, eefe24a |
-| sign-off | SIGNOFF PASS | whole run on the frozen RTL's final layout before the ECO: FAIL only on two stale pending rows (rtl and record now pass; the rows are removed since). 24 checks pass (rtl, structure, gatesim, equiv, crossings 11 of 11, routing, DRC with 0 violations, LVS, power 51.7 mW, IR 1.05%, record among them), 5 are N/A; slack, clocks (clock pin slew 104.1 ps at TT on 109 pins) and electrical (15 pins at 0.3335 ns at FF) are open | r08 before the ECO, eefe24a |
+| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) pass on the final netlist of the frozen RTL (`make scan-shift`) | r11 before the ECO, d817793 |
+| static IR drop | 3% per rail | 1.01% (7.0 mV), fed at the M9 straps | r11 whole sign-off run, d817793 |
+| idle to full-load standard-cell power | at most 15% | frozen RTL, routed and extracted: 14.12% (1.194 of 8.456 mW at TT) | r11 before the ECO, d817793 |
+| sign-off | SIGNOFF PASS | whole run on the frozen RTL's final layout before the ECO: FAIL on electrical, only because its pending row had become stale (removed since), and on record against r08's figures (recorded anew from r11). 25 checks pass (rtl, structure, gatesim, equiv, crossings 11 of 11, routing, DRC with 0 violations, LVS, electrical's own items, power 51.9 mW, IR 1.01% among them), 5 are N/A; slack (setup -20.0 ps at SS, hold -6.4 ps at FF) and clocks (clock pin slew 70.5 ps at TT on 1 pin, `core_clk` port skew 71.8 ps at SS on 3 registers) are open | r11 before the ECO, d817793 |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
@@ -127,41 +124,45 @@ macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- `make signoff` ran once from a clean checkout (r08) and routed the frozen
-  RTL with no violation, but its ECO stage did not finish: the ECO's
-  detailed route is a second full pass over the die (3,464 changed cells in
-  r08, 2,526 with extracted parasitics in r09), and it stops on a pin
-  without an access point (DRT-1231) in its third iteration, the last one in
-  which the router keeps the existing wires. In r09 it stopped so in two
-  rounds, on two different pins, after about 1 h 30 min each; every signal
-  pin had an access point when pin access was run before the route, so the
-  pins cannot be listed beforehand that way, and with every other net's
-  wires fixed the router stopped on r08's pin again, on a net that it
-  routes anew. The figures of r08 are of the
-  routed database before the ECO. The whole sign-off run there leaves slack
-  (setup -30.5 ps at SS on one endpoint, hold -55.1 ps at FF on 2,038
-  endpoints), clocks (clock pin slew 104.1 ps at TT on 109 pins) and
-  electrical (15 pins 14 ps over the slew limit at FF) open.
-- The clock tree misses its targets at SS: 457.7 ps of `core_clk`
-  insertion and 112.6 ps of skew on the routed frozen RTL (r08; 287.0 ps and
-  78.4 ps at FF pass). An ICG takes 60 to 135 ps at SS with real loads, so
-  two gate levels in series do not fit the 350 ps cap.
-- Hold: 16,829 hold buffers at the tree stage and 2,281 endpoints left for
-  the ECO (r08), mostly scan inputs, whose own path gives about 8 ps of hold
-  slack against the 8 ps margin. The tree and global route stages now mend
-  what the resizer leaves with buffer chains at the failing pins (r10: +5.1
-  ps at global route, with 11,335 chain buffers), so that the ECO
-  should edit tens of cells; this is not yet shown on a routed layout.
-- Clock pin slew: the direct-driving gates with registers spread over more
-  than 20 um now get a tree, and each register file's clock pins a leaf
-  buffer of their own (r10, from an own read of r08's slow clock pins and
-  their drivers). The level-1 buffers of `core_clk`'s root tree still drive
-  the first-level gates where placement put them, up to 140 um apart
-  (106.7 ps at TT in the placement estimate); the specification puts those
-  gates beside the west pin.
-- Lane windows (all four lanes within -22.7 to +38.3 ps at SS) and the idle
-  ratio (14.28%) pass on the routed and extracted frozen RTL (r08); their
-  margins are 1.7 ps and 0.72 points.
+- `make signoff` has not run to its end. From a clean checkout it routed
+  the frozen RTL with no violation in r08 and r11, but its ECO stage's
+  detailed route, on the existing wires, stopped on a pin without an access
+  point (DRT-1231) early in its third iteration every time: r08,
+  both rounds of r09 (about 2,500 changed cells), a trial with every other
+  net's wires fixed, and r11 with 16 changed cells. Each such route costs
+  about 1 h 20 min on this die whatever the size of the edit, and the
+  router reads the clean routed database as having thousands of M1 and M2
+  spacing violations. Freeing the stopped pin's nets only moved the stop to
+  another pin (r09). The ECO stage now routes from no wires (5d66c8f), as
+  the routes from no wires of r06, r08 and r11 all ended clean; that costs
+  a full detailed route (2 h 37 min in r11) and is not yet run. The figures
+  of r11 are of the routed database before the ECO. The whole sign-off run
+  there leaves slack (setup -20.0 ps at SS on 5 endpoints, hold -6.4 ps at
+  FF on 6) and clocks (clock pin slew 70.5 ps at TT on 1 pin, `core_clk`
+  port skew 71.8 ps at SS on 3 of 527 port registers) open.
+- The clock tree misses its targets: 522.7 ps of `core_clk` insertion at SS
+  (mean 404.5 ps) and 170.0 ps of skew at SS, 133.3 ps at FF, on the routed
+  frozen RTL (r11; 457.7 ps and 112.6 ps in r08). r11's tree (the new
+  trees under direct-driving gates, the register files' own leaf buffers,
+  the latency pads) spreads the arrivals wider than r08's; which part does
+  so was not read. An ICG takes
+  60 to 135 ps at SS with real loads, so two gate levels in series do not
+  fit the 350 ps cap.
+- Hold: 16,863 hold buffers of the resizer at the tree stage, then buffer
+  chains at the failing pins, 6,066 at the tree stage and 4,608 at global
+  route (r11), since most hold endpoints are scan inputs whose own path
+  gives about 8 ps of hold slack against the 8 ps margin. The ECO stage
+  then found 5 hold endpoints (r11, against 2,117 in r09). The chains cost
+  about 10,700 cells.
+- Clock pin slew: 1 pin over 60 ps at TT on r11's routed layout (70.5 ps),
+  against 109 in r08, once the direct-driving gates with registers spread
+  over 20 um got a tree and each register file's clock pins a leaf buffer
+  of their own. The level-1 buffers of `core_clk`'s root tree still drive
+  the first-level gates where placement put them, up to 140 um apart; the
+  specification puts those gates beside the west pin.
+- Lane windows (all four lanes within -29.2 to +37.7 ps at SS) and the idle
+  ratio (14.12%) pass on the routed and extracted frozen RTL (r11); their
+  margins are 2.3 ps and 0.88 points.
 - The synthesized size is 1.7 times the plan's estimate (run r01).
 - `make views` (GDS, netlist, SPEF, SDC, abstract LEF, a Liberty timing
   model per corner) has run only on the tree-stage database.
