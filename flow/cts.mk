@@ -10,3 +10,11 @@ export HOLD_SLACK_MARGIN      = 8
 # the stage's metrics report times paths from the ports, which never ends
 # where an input enables a clock gate ahead of the tree's reference pins
 export SKIP_REPORT_METRICS = 1
+
+# gates below the first level are cloned per cluster of sinks
+export CLOCK_GATE_CLUSTER_SIZE = 24
+export CLOCK_GATE_CLUSTER_SPAN = 16
+export CLOCK_GATE_CLONE_CELL   = ICGx4_ASAP7_75t_L
+# the builder takes gates for macros and gives each leaf buffer 4 of them
+export CTS_GATE_CLUSTER_SIZE     = 16
+export CTS_GATE_CLUSTER_DIAMETER = 30

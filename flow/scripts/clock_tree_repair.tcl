@@ -11,7 +11,7 @@ foreach port {core_clk lane_clk apb_clk} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     set root [$iterm getInst]
-    if {[string match BUF* [[$root getMaster] getName]]} {
+    if {[string match BUF* [[$root getMaster] getName]] && [$root getPlacementStatus] ne "FIRM"} {
       $root setLocation $x $y
       utl::info FLW 930 "[$root getName] moved beside $port"
     }
