@@ -116,6 +116,14 @@ foreach key [lsort [dict keys $groups]] {
   puts [format "%-70s %6d %7.1f %7.1f %7.1f" $key [llength $values] [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 
+set macro_times {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] -filter "name == wclk || name == rclk"] {
+  lappend macro_times [arrival $pin]
+}
+if {[llength $macro_times] > 0} {
+  puts [format "register file clock pins: %d, min %.1f max %.1f ps" [llength $macro_times] [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
+}
+
 set late [lsort -real -index 0 $late]
 set families {}
 dict for {key entry} $family {
