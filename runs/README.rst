@@ -132,3 +132,16 @@ compares later runs with it.
      - 0 (25.12% of resources used)
      - 0 (router and DRC)
      - die 33,934 um2, 129,384 cells, 63.5% utilization
+   * - r13 first-level gates beside the pin and cloned gates, trial on
+       r11's placement (tree stage, then a global route read by the clock
+       path diagnosis)
+     - 5972307 (RTL d8c885f)
+     - global route (no hold mending)
+     - -111.4 (flow session, both corners, lane pins as in r11)
+     - not read
+     - +3.4 after the tree stage (flow session; -15.5 in r11)
+     - 0 (24.39% of resources used)
+     - n/a
+     - 122,368 instances after the tree stage (130,192 in r11);
+       ``core_clk`` insertion at SS 363.7 ps (placement estimate), 365.2 ps
+       (global routes), skew 80.0 ps
