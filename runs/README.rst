@@ -5,9 +5,9 @@ One row for each run that decided something. Timing is at the slow corner
 (SS, 5% derate, locked uncertainties) with the parasitics of the stage
 reached; hold is at the fast corner. Records of each run are beside this
 table. ``signoff.csv`` is generated, not written by hand: ``signoff run
-signoff/whanganui_ssm.toml --record`` wrote it from the whole run of r11
-(the routed frozen RTL before its ECO stage), and sign-off's record check
-compares later runs with it.
+signoff/whanganui_ssm.toml --record`` wrote it from the whole run of r12
+(the routed frozen RTL after its ECO stage, in ``make signoff``), and
+sign-off's record check compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,17 @@ compares later runs with it.
      - 0 (25.12% of resources used)
      - 0 (router and DRC)
      - die 33,934 um2, 129,384 cells, 63.5% utilization
+   * - r12 ``make signoff`` to its end: r11's build, the ECO stage routed
+       from no wires, the final stage, the whole sign-off run and the own
+       checks
+     - ac78d53 (RTL d8c885f)
+     - final layout, whole sign-off run (SIGNOFF OPEN), own checks
+     - -2.2 at SS (sign-off, 1 endpoint)
+     - -2.2 at SS (sign-off)
+     - -1.1 at SS (1 endpoint), -3.8 at FF (2) (sign-off)
+     - 0 (25.12% of resources used)
+     - 0 (router after the ECO route, and DRC)
+     - die 33,934 um2, 129,394 cells, 63.5% utilization
    * - r13 first-level gates beside the pin and cloned gates, trial on
        r11's placement (tree stage, then a global route read by the clock
        path diagnosis)
@@ -145,3 +156,14 @@ compares later runs with it.
      - 122,368 instances after the tree stage (130,192 in r11);
        ``core_clk`` insertion at SS 363.7 ps (placement estimate), 365.2 ps
        (global routes), skew 80.0 ps
+   * - r14 ``make signoff`` from a clean clone with the rebuilt tree
+       stage, stopped at global route for the next session
+     - 26e99cb (RTL d8c885f)
+     - global route
+     - -114.3 (flow session, both corners, lane pins)
+     - not read
+     - -1.0 at global route (flow session; 32 endpoints under the 8 ps
+       margin)
+     - 0 (24.39% of resources used)
+     - n/a
+     - chain buffers 4,177 at the tree stage and 1,497 at global route

@@ -1,17 +1,17 @@
 name,figure,value
 whanganui_ssm,bench_groups_per_valid_cycle,1
 whanganui_ssm,bench_lane_bits_per_cycle,64
-whanganui_ssm,cell_area_um2,17213.1
+whanganui_ssm,cell_area_um2,17214.2
 whanganui_ssm,core_area_um2,33126.2
 whanganui_ssm,die_area_um2,33933.8
 whanganui_ssm,excepted_endpoints,834
 whanganui_ssm,exceptions,23
-whanganui_ssm,hold_slack_ns,-0.006352
+whanganui_ssm,hold_slack_ns,-0.003776
 whanganui_ssm,max_delays_ns,1.176
 whanganui_ssm,multicycles,-1
 whanganui_ssm,period_ns,1.176
-whanganui_ssm,power_mw,51.9306
-whanganui_ssm,setup_slack_ns,-0.020048
+whanganui_ssm,power_mw,51.9308
+whanganui_ssm,setup_slack_ns,-0.002189
 whanganui_ssm,synth_cells,96922
 whanganui_ssm,timed_endpoints,74661
-whanganui_ssm,wire_length_um,652779
+whanganui_ssm,wire_length_um,652790

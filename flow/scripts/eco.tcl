@@ -54,13 +54,19 @@ global_route -start_incremental
 # slew and load with the extracted parasitics. the 40 um wire cap of the
 # tree stage is not repeated here: it stood in for slews that the estimate
 # missed, and it buffered 505 nets in run r08 that met their limits.
+# setup and hold are repaired with margins, since the detailed route below
+# starts from no wires and the new wires move the slacks: in run r12 an
+# enable repaired to +1.9 ps read -2.2 ps after the new route, and hold
+# endpoints that read at least 0 here read down to -3.8 ps in sign-off.
+set setup_margin 10
+set hold_margin 8
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -max_buffer_percent 1 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 1 -skip_last_gasp -verbose
 
 # hold misses
 source [file join [file dirname [info script]] hold_mend.tcl]
-lassign [mend_hold 0] misses mended
-utl::info FLW 952 "$misses hold endpoints fail, $mended mended with buffer chains"
+lassign [mend_hold $hold_margin] misses mended
+utl::info FLW 952 "$misses hold endpoints under $hold_margin ps, $mended mended with buffer chains"
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -10,54 +10,52 @@ D-PHY lanes at 187.5 MHz. Software sets the picture and slice geometry over
 APB. It is one flat hard block in ASAP7, with 15 SRAMs, four clocks and two
 modes (`func` and scan `shift`).
 
-![routed layout, run r11](runs/6_final.png)
+![routed layout, run r12](runs/6_final.png)
 
-The picture is the routed and filled layout of the frozen RTL, run r11,
-before its ECO stage: three slice
+The picture is the final layout of the frozen RTL, run r12 (`make
+signoff`, after its ECO stage): three slice
 bands, slice 0 at the north, each with its four balance FIFOs as two facing
 pairs and its chunk buffer at the east end, the encoder pins on the west edge
 and the PHY lanes on the east edge.
 
 **Status: not signed off.** The RTL is frozen at commit d8c885f (see RTL
-freeze below). `make signoff` from a clean clone has routed the frozen RTL
-with no violation twice (r08 at eefe24a, r11 at d817793), but it has not yet
-run to its end: its ECO stage, whose detailed route ran on the existing
-wires, stopped on DRT-1231 (a pin without access point) in every run (r08,
-r09, r11), also when the ECO changed only 16 cells (r11). The ECO stage now
-routes from no wires (5d66c8f), as every route from no wires ended clean;
-that is not yet run. Run r11 mends hold before the detailed route (tree and
-global route stages), and its routed database before the ECO, taken to the
-final layout, the whole sign-off run and the own checks, misses setup by
-20.0 ps at SS on 5 endpoints, hold by 6.4 ps at FF on 6, clock pin slew on
-1 pin and `core_clk` port skew on 3 registers, and the clock tree's own
-targets (see Open items and runs/).
+freeze below). `make signoff` has run to its end once (r12, ac78d53, on
+r11's build from a clean clone): the frozen RTL routed with no violation,
+its ECO stage changed 16 cells and routed every net anew with no violation,
+and the whole sign-off run ended SIGNOFF OPEN, every miss on the pending
+list. It misses setup by 2.2 ps at SS on 1 endpoint, hold by 3.8 ps at FF
+on 2, clock pin slew on 1 pin and `core_clk` port skew on 3 registers; the
+own clock check misses the `core_clk` insertion (520.1 ps at SS) and skew
+(166.7 ps). The tree stage has been rebuilt since (r13, 5972307): on the
+same placement it estimates 363.7 ps of insertion at SS, not yet routed.
+See Open items and runs/.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS | 1.176 ns | frozen RTL, routed, extracted: -20.0 ps on 5 endpoints (worst a balance FIFO read pointer to a clock gate's enable), not met; +6.4 ps at TT, +9.0 ps at FF; the ECO stage read -20.0 ps and repaired it to +1.9 ps in its own session, but did not finish | r11 before the ECO, d817793 |
-| hold at SS and FF | no negative slack | frozen RTL, routed, with chains at the tree and global route stages: -3.7 ps at SS (1 endpoint), -6.4 ps at FF (6), not met (r08 without them: -55.1 ps at FF on 2,038); the ECO stage that mends them did not finish | r11 before the ECO, d817793 |
+| `core_clk` setup at SS | 1.176 ns | frozen RTL, final layout after the ECO: -2.2 ps on 1 endpoint (a balance FIFO read pointer to a clock gate's enable), not met; +6.4 ps at TT, +9.1 ps at FF (r11 before the ECO: -20.0 ps on 5) | r12, ac78d53 |
+| hold at SS and FF | no negative slack | frozen RTL, final layout after the ECO: -1.1 ps at SS (1 endpoint), -2.0 ps at TT (1), -3.8 ps at FF (2), not met (r08 without chains before the route: -55.1 ps at FF on 2,038) | r12, ac78d53 |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
-| `core_clk` insertion | at most 350 ps | frozen RTL, routed: 522.7 ps at SS (mean 404.5), not met (457.7 in r08); 347.7 ps at FF; register file pins 345.3 to 412.9 ps at SS, not met | r11 before the ECO, d817793 |
-| `core_clk` skew | at most 80 ps | frozen RTL, routed: 170.0 ps at SS, 133.3 ps at FF, not met (112.6 and 78.4 ps in r08) | r11 before the ECO, d817793 |
-| `lane_clk` insertion | at most 350 ps | frozen RTL, routed: 200.8 ps at SS, 128.5 ps at FF | r11 before the ECO, d817793 |
-| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, routed: -29.2 to +37.7 ps at SS, -13.3 to +30.0 ps at FF, all four lanes | r11 before the ECO, d817793 |
-| four forwarded clocks | within 150 ps | frozen RTL, routed: 29.5 ps at SS, 21.5 ps at FF | r11 before the ECO, d817793 |
-| routing | no overflow, no violation | frozen RTL: global route 0 overflow (25.12% used); detailed route 0 violations, 652,779 um, 1,253,689 vias | r11, d817793 |
+| `core_clk` insertion | at most 350 ps | frozen RTL, final layout: 520.1 ps at SS (mean 404.0), not met; 345.1 ps at FF; register file pins 345.6 to 411.4 ps at SS, not met. Rebuilt tree stage on r11's placement, not routed: 363.7 ps at SS (placement estimate), 365.2 ps with the global routes' parasitics, register file pins 298.8 to 354.7 ps | r12, ac78d53; r13, 5972307 |
+| `core_clk` skew | at most 80 ps | frozen RTL, final layout: 166.7 ps at SS, 130.2 ps at FF, not met. Rebuilt tree stage, not routed: 80.0 ps at SS with the global routes' parasitics | r12, ac78d53; r13, 5972307 |
+| `lane_clk` insertion | at most 350 ps | frozen RTL, final layout: 200.5 ps at SS, 128.2 ps at FF | r12, ac78d53 |
+| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, final layout: -29.0 to +37.7 ps at SS, -13.2 to +29.9 ps at FF, all four lanes | r12, ac78d53 |
+| four forwarded clocks | within 150 ps | frozen RTL, final layout: 28.4 ps at SS, 20.9 ps at FF | r12, ac78d53 |
+| routing | no overflow, no violation | frozen RTL: global route 0 overflow (25.12% used); detailed route 0 violations (r11), and 0 again after the ECO's route from no wires: 652,790 um, 1,253,279 vias | r11, d817793; r12, ac78d53 |
 | lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, d8c885f |
 | groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, d8c885f |
 | testbench on the RTL | all runs pass | 12 of 12 pass | bench, d8c885f |
 | RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches (in CI) | coverage, ee0060d |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, ee0060d |
-| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 129,384 on its final layout, with 16,863 hold buffers of the resizer and 10,674 chain buffers | d8c885f; r11 |
+| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 129,394 on its final layout, with 16,863 hold buffers of the resizer and 10,674 chain buffers; 122,368 instances after the rebuilt tree stage (130,192 before) | d8c885f; r12; r13 |
 | outline | 2:3 at 53% starting utilization | see RTL freeze | d8c885f |
-| SLVT share | at most 28% of cells | 5.81% of 129,384 cells on the final layout of the frozen RTL (`make check-slvt`) | r11 before the ECO, d817793 |
+| SLVT share | at most 28% of cells | 5.81% of 129,394 cells on the final layout of the frozen RTL (`make check-slvt`) | r12, ac78d53 |
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
-| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) pass on the final netlist of the frozen RTL (`make scan-shift`) | r11 before the ECO, d817793 |
-| static IR drop | 3% per rail | 1.01% (7.0 mV), fed at the M9 straps | r11 whole sign-off run, d817793 |
-| idle to full-load standard-cell power | at most 15% | frozen RTL, routed and extracted: 14.12% (1.194 of 8.456 mW at TT) | r11 before the ECO, d817793 |
-| sign-off | SIGNOFF PASS | whole run on the frozen RTL's final layout before the ECO: FAIL on electrical, only because its pending row had become stale (removed since), and on record against r08's figures (recorded anew from r11). 25 checks pass (rtl, structure, gatesim, equiv, crossings 11 of 11, routing, DRC with 0 violations, LVS, electrical's own items, power 51.9 mW, IR 1.01% among them), 5 are N/A; slack (setup -20.0 ps at SS, hold -6.4 ps at FF) and clocks (clock pin slew 70.5 ps at TT on 1 pin, `core_clk` port skew 71.8 ps at SS on 3 registers) are open | r11 before the ECO, d817793 |
+| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) pass on the final netlist of the frozen RTL (`make scan-shift`) | r12, ac78d53 |
+| static IR drop | 3% per rail | 1.01% (7.0 mV), fed at the M9 straps | r12 whole sign-off run, ac78d53 |
+| idle to full-load standard-cell power | at most 15% | frozen RTL, final layout, extracted: 14.12% (1.194 of 8.456 mW at TT) | r12, ac78d53 |
+| sign-off | SIGNOFF PASS | `make signoff` on the frozen RTL: SIGNOFF OPEN, every miss on the pending list. 26 checks pass (rtl, structure, gatesim, equiv, crossings 11 of 11, electrical, routing, DRC with 0 violations, LVS, power 51.9 mW, IR 1.01% among them), 6 are N/A (record: this run wrote `runs/signoff.csv`); slack (setup -2.2 ps at SS, hold -3.8 ps at FF) and clocks (clock pin slew 72.6 ps at TT on 1 pin, `core_clk` port skew 70.0 ps at SS on 3 registers) are open | r12, ac78d53 |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
@@ -124,45 +122,47 @@ macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- `make signoff` has not run to its end. From a clean checkout it routed
-  the frozen RTL with no violation in r08 and r11, but its ECO stage's
-  detailed route, on the existing wires, stopped on a pin without an access
-  point (DRT-1231) early in its third iteration every time: r08,
-  both rounds of r09 (about 2,500 changed cells), a trial with every other
-  net's wires fixed, and r11 with 16 changed cells. Each such route costs
-  about 1 h 20 min on this die whatever the size of the edit, and the
-  router reads the clean routed database as having thousands of M1 and M2
-  spacing violations. Freeing the stopped pin's nets only moved the stop to
-  another pin (r09). The ECO stage now routes from no wires (5d66c8f), as
-  the routes from no wires of r06, r08 and r11 all ended clean; that costs
-  a full detailed route (2 h 37 min in r11) and is not yet run. The figures
-  of r11 are of the routed database before the ECO. The whole sign-off run
-  there leaves slack (setup -20.0 ps at SS on 5 endpoints, hold -6.4 ps at
-  FF on 6) and clocks (clock pin slew 70.5 ps at TT on 1 pin, `core_clk`
-  port skew 71.8 ps at SS on 3 of 527 port registers) open.
-- The clock tree misses its targets: 522.7 ps of `core_clk` insertion at SS
-  (mean 404.5 ps) and 170.0 ps of skew at SS, 133.3 ps at FF, on the routed
-  frozen RTL (r11; 457.7 ps and 112.6 ps in r08). r11's tree (the new
-  trees under direct-driving gates, the register files' own leaf buffers,
-  the latency pads) spreads the arrivals wider than r08's; which part does
-  so was not read. An ICG takes
-  60 to 135 ps at SS with real loads, so two gate levels in series do not
-  fit the 350 ps cap.
-- Hold: 16,863 hold buffers of the resizer at the tree stage, then buffer
-  chains at the failing pins, 6,066 at the tree stage and 4,608 at global
-  route (r11), since most hold endpoints are scan inputs whose own path
-  gives about 8 ps of hold slack against the 8 ps margin. The ECO stage
-  then found 5 hold endpoints (r11, against 2,117 in r09). The chains cost
-  about 10,700 cells.
-- Clock pin slew: 1 pin over 60 ps at TT on r11's routed layout (70.5 ps),
-  against 109 in r08, once the direct-driving gates with registers spread
-  over 20 um got a tree and each register file's clock pins a leaf buffer
-  of their own. The level-1 buffers of `core_clk`'s root tree still drive
-  the first-level gates where placement put them, up to 140 um apart; the
-  specification puts those gates beside the west pin.
-- Lane windows (all four lanes within -29.2 to +37.7 ps at SS) and the idle
-  ratio (14.12%) pass on the routed and extracted frozen RTL (r11); their
-  margins are 2.3 ps and 0.88 points.
+- The clock tree of the routed frozen RTL misses its targets: 520.1 ps of
+  `core_clk` insertion at SS (mean 404.0 ps; register file pins up to
+  411.4 ps) and 166.7 ps of skew at SS, 130.2 ps at FF (r12). The clock
+  path diagnosis (`flow/scripts/diag_clock_paths.tcl`, r13) found why: the
+  first-level gates sat 70 to 140 um from the pin behind two root buffer
+  levels, every gate below them had a tree of its own (the packet unit's
+  accumulator registers sat behind three gates in series), and the detailed
+  route moved the trees apart by 30 to 55 ps. The tree stage was rebuilt
+  (5972307): the first-level gates beside the pin on a root buffer of their
+  own, the ungated sinks behind a buffer of their own, and every gate below
+  them cloned per cluster of sinks and driving it directly. On the same
+  placement it estimates 363.7 ps at SS (365.2 ps with the global routes'
+  parasitics, skew 80.0 ps), still about 15 ps over the cap and with no
+  margin on the skew, and it has not been routed. What is left: the trunks
+  to the far bands (88 to 100 ps), the builder's split of a net that feeds
+  registers and gates (30 ps), and register leaves up to 50 um across. The
+  trunks have no non-default rule yet.
+- Slack after the ECO (r12): setup -2.2 ps at SS on 1 endpoint, hold -3.8 ps
+  at FF on 2. The ECO repairs on the extraction of the routed wires and then
+  routes every net anew, which moves the slacks by a few ps; its setup and
+  hold repairs now keep margins of 10 and 8 ps (645 cells changed on
+  r12's input instead of 16; not yet routed).
+- The ECO stage routes from no wires, because every route on the existing
+  wires stopped on DRT-1231 (a pin without access point) early in its third
+  iteration (r08, r09, r11), whatever the size of the edit; the cause was
+  not found. The price is a second full detailed route (2 h 31 min in r12),
+  so `make signoff` from a clean checkout takes about 7 h on 8 threads,
+  more than one working session: r12 continued r11's build.
+- Clock pin slew: 1 pin over 60 ps at TT (72.6 ps, a slice's input-stage
+  busy register), and `core_clk` skew over the lane FIFO's port registers,
+  70.0 ps at SS against 58.8 ps on 3 of 527 (r12). Both belong to the tree
+  that r13 replaced.
+- Hold: with r11's tree, 16,863 hold buffers of the resizer at the tree
+  stage and 10,674 chain buffers at the tree and global route stages, since
+  most hold endpoints are scan inputs whose own path gives about 8 ps of
+  hold slack against the 8 ps margin. With the rebuilt tree, 11,780, 4,177
+  and 1,497 (r13 and the start of r14); 32 endpoints stay under the margin
+  at global route (worst -1.0 ps), left for the ECO.
+- Lane windows (all four lanes within -29.0 to +37.7 ps at SS) and the idle
+  ratio (14.12%) pass on the final layout (r12); their margins are 2.3 ps
+  and 0.88 points.
 - The synthesized size is 1.7 times the plan's estimate (run r01).
 - `make views` (GDS, netlist, SPEF, SDC, abstract LEF, a Liberty timing
   model per corner) has run only on the tree-stage database.
