@@ -308,6 +308,27 @@ while {[llength $pending] > 0} {
 }
 utl::info FLW 936 "[llength $tree_nets] clock nets get a tree, $direct_gates gates drive their registers directly"
 
+# no SLVT in the tree
+# the specification keeps SLVT out of the clock tree for its leakage, but
+# the builder's wire repair took SLVT buffers for the long trunks to the
+# packet unit and the lane FIFO (BUFx16f and BUFx12f, r13's trial 7). they
+# are barred while the tree is built, and the post hook lifts the bar for
+# timing repair.
+# the flow's own dont-use list is left as it is
+set ::slvt_cells {}
+foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+  set barred 0
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern [get_name $cell]]} {
+      set barred 1
+    }
+  }
+  if {!$barred && ![get_property $cell dont_use]} {
+    lappend ::slvt_cells $cell
+  }
+}
+set_dont_use $::slvt_cells
+
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
   -buf_list $::env(CTS_BUF_LIST) \

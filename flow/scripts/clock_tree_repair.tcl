@@ -1,5 +1,9 @@
 set block [ord::get_db_block]
 
+# SLVT, barred from the tree by the pre hook, is allowed again for timing
+# repair
+unset_dont_use $::slvt_cells
+
 # root buffers
 # the port is driven by a weak outside buffer, so the builder's root buffer
 # goes beside the pin and drives the long wire to the middle of the tree
