@@ -327,7 +327,10 @@ The enable of a gate beside the clock pin has about the tree's insertion
 less time than a register path, so an input port cannot drive it. Register
 banks below are gated by their enables with the kit's ICG through synthesis
 clock gating, so that only the written size FIFO record and the active packer
-registers are clocked. The SRAM clock pins are sinks of their slice's gated
+registers are clocked. In the layout each gate below the first level is
+copied once per cluster of the sinks that it clocks, and each copy sits by
+its cluster and drives it directly, with no buffer tree between nested
+gates; a copy keeps its gate's enable and test enable. The SRAM clock pins are sinks of their slice's gated
 tree. ``lane_clk`` logic is gated when no burst is in progress, and the
 register file is clocked only during an APB access or a crossing.
 
