@@ -157,13 +157,14 @@ sign-off's record check compares later runs with it.
        ``core_clk`` insertion at SS 363.7 ps (placement estimate), 365.2 ps
        (global routes), skew 80.0 ps
    * - r14 ``make signoff`` from a clean clone with the rebuilt tree
-       stage, stopped at global route for the next session
-     - 26e99cb (RTL d8c885f)
+       stage, stopped at global route for the next session; tree stage and
+       global route redone after 1daadbf
+     - 26e99cb, then 1daadbf (RTL d8c885f)
      - global route
-     - -114.3 (flow session, both corners, lane pins)
+     - -105.2 (flow session, both corners, lane pins)
      - not read
-     - -1.0 at global route (flow session; 32 endpoints under the 8 ps
+     - -1.3 at global route (flow session; 35 endpoints under the 8 ps
        margin)
-     - 0 (24.39% of resources used)
+     - 0 (24.40% of resources used)
      - n/a
-     - chain buffers 4,177 at the tree stage and 1,497 at global route
+     - chain buffers 4,144 at the tree stage and 2,025 at global route

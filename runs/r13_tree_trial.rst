@@ -71,6 +71,9 @@ r11    tree stage of r11 (reference)                          391.5 / 398.7 / 42
        worse)
 9      register clusters of 20 within 25 um instead of the    287.4 / 293.8 / 322.5 / 361.9 / 373.3
        builder's choice (dropped, worse)
+10     SLVT barred while the tree is built (1daadbf): trial   289.7 / 294.2 / 323.4 / 355.8 / 364.7
+       7 had put two SLVT buffers on the trunks to the
+       packet unit and the lane FIFO; none after it
 =====  =====================================================  =========================================
 
 Figures of trial 7, from the stage's own lines:

@@ -49,6 +49,42 @@ trial 7 on r11's placement, line for line.
 Against r11 at the same stage: 1,497 chain buffers at global route instead
 of 4,608, and the stage took 21 min on 4 threads instead of 32 min on 8.
 32 endpoints stay under the 8 ps margin with none mended, the worst at
--1.0 ps: their setup slack at SS is too small for a chain by the mending
-rule (100 ps a buffer), so they are left for the ECO stage. Not read yet:
-which endpoints these are.
+-1.0 ps: by the mending rule (100 ps of setup slack at SS for each buffer)
+none of them has room for a chain, so they are left for the ECO stage. Not
+read yet: which endpoints these are.
+
+Tree stage and global route again, at 1daadbf
+---------------------------------------------
+
+After 1daadbf barred SLVT from the tree, the clone was pulled and ``make
+global-route NUM_CORES=8`` redid the tree stage and the global route, their
+stamps having changed (the stages before them were kept). So r14's build
+now stands at global route with the flow of 1daadbf, its earlier stages run
+on 4 threads and these two on 8.
+
+::
+
+   (clock tree, 9:29)
+   [INFO FLW-0938] 439 leaf nets padded, 542 delay buffers. core_clk arrivals 289.7 / 294.2 / 323.4 / 355.8 / 364.7 ps (min, 1%, median, 99%, max)
+   [INFO RSZ-0032] Inserted 11844 hold buffers.
+   [INFO FLW-0939] pass 1: 3139 hold endpoints under the margin after repair, 3132 mended with buffer chains
+   [INFO FLW-0939] pass 2: 766 hold endpoints under the margin after repair, 759 mended with buffer chains
+   [INFO FLW-0939] pass 3: 260 hold endpoints under the margin after repair, 253 mended with buffer chains
+   worst slack min 3.39
+   worst slack max -100.30     (flow session, both corners, lane pins)
+
+   (global route, 16:53)
+   Total          4465399       1089772           24.40%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 832759 um
+   worst slack min -24.52
+   [INFO FLW-0940] global route, pass 1: 1826 hold endpoints under the margin, 1791 mended with buffer chains
+   [INFO FLW-0940] global route, pass 2: 199 hold endpoints under the margin, 164 mended with buffer chains
+   [INFO FLW-0940] global route, pass 3: 48 hold endpoints under the margin, 13 mended with buffer chains
+   [INFO FLW-0941] global route: 2025 hold buffers added
+   worst slack min -1.31
+   worst slack max -105.16
+
+The global routes read hold down to -24.5 ps before the chains, against
+-5.0 ps with the SLVT trunk buffers; 35 endpoints stay under the margin, the
+worst at -1.3 ps, left to the ECO stage. Which endpoints the -24.5 ps were
+on was not read.

@@ -26,8 +26,9 @@ and the whole sign-off run ended SIGNOFF OPEN, every miss on the pending
 list. It misses setup by 2.2 ps at SS on 1 endpoint, hold by 3.8 ps at FF
 on 2, clock pin slew on 1 pin and `core_clk` port skew on 3 registers; the
 own clock check misses the `core_clk` insertion (520.1 ps at SS) and skew
-(166.7 ps). The tree stage has been rebuilt since (r13, 5972307): on the
-same placement it estimates 363.7 ps of insertion at SS, not yet routed.
+(166.7 ps). The tree stage has been rebuilt since (r13, 5972307 and 1daadbf): on
+the same placement it estimates 364.7 ps of insertion at SS, not yet
+routed.
 See Open items and runs/.
 
 ## Targets and results
@@ -37,7 +38,7 @@ See Open items and runs/.
 | `core_clk` setup at SS | 1.176 ns | frozen RTL, final layout after the ECO: -2.2 ps on 1 endpoint (a balance FIFO read pointer to a clock gate's enable), not met; +6.4 ps at TT, +9.1 ps at FF (r11 before the ECO: -20.0 ps on 5) | r12, ac78d53 |
 | hold at SS and FF | no negative slack | frozen RTL, final layout after the ECO: -1.1 ps at SS (1 endpoint), -2.0 ps at TT (1), -3.8 ps at FF (2), not met (r08 without chains before the route: -55.1 ps at FF on 2,038) | r12, ac78d53 |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
-| `core_clk` insertion | at most 350 ps | frozen RTL, final layout: 520.1 ps at SS (mean 404.0), not met; 345.1 ps at FF; register file pins 345.6 to 411.4 ps at SS, not met. Rebuilt tree stage on r11's placement, not routed: 363.7 ps at SS (placement estimate), 365.2 ps with the global routes' parasitics, register file pins 298.8 to 354.7 ps | r12, ac78d53; r13, 5972307 |
+| `core_clk` insertion | at most 350 ps | frozen RTL, final layout: 520.1 ps at SS (mean 404.0), not met; 345.1 ps at FF; register file pins 345.6 to 411.4 ps at SS, not met. Rebuilt tree stage on r11's placement, not routed: 363.7 ps at SS (placement estimate; 364.7 ps with SLVT barred from the tree, r14 at 1daadbf), 365.2 ps with the global routes' parasitics, register file pins 298.8 to 354.7 ps | r12, ac78d53; r13, 5972307; r14, 1daadbf |
 | `core_clk` skew | at most 80 ps | frozen RTL, final layout: 166.7 ps at SS, 130.2 ps at FF, not met. Rebuilt tree stage, not routed: 80.0 ps at SS with the global routes' parasitics | r12, ac78d53; r13, 5972307 |
 | `lane_clk` insertion | at most 350 ps | frozen RTL, final layout: 200.5 ps at SS, 128.2 ps at FF | r12, ac78d53 |
 | lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, final layout: -29.0 to +37.7 ps at SS, -13.2 to +29.9 ps at FF, all four lanes | r12, ac78d53 |
@@ -157,9 +158,9 @@ Every miss stands in `signoff/pending`. The main ones:
 - Hold: with r11's tree, 16,863 hold buffers of the resizer at the tree
   stage and 10,674 chain buffers at the tree and global route stages, since
   most hold endpoints are scan inputs whose own path gives about 8 ps of
-  hold slack against the 8 ps margin. With the rebuilt tree, 11,780, 4,177
-  and 1,497 (r13 and the start of r14); 32 endpoints stay under the margin
-  at global route (worst -1.0 ps), left for the ECO.
+  hold slack against the 8 ps margin. With the rebuilt tree, 11,844, 4,144
+  and 2,025 (r14 at 1daadbf); 35 endpoints stay under the margin at global
+  route (worst -1.3 ps), left for the ECO.
 - Lane windows (all four lanes within -29.0 to +37.7 ps at SS) and the idle
   ratio (14.12%) pass on the final layout (r12); their margins are 2.3 ps
   and 0.88 points.
