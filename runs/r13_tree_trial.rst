@@ -1,5 +1,5 @@
 r13: first-level gates beside the pin and cloned gates, trial on r11's placement
-===============================================================================
+================================================================================
 
 Run r11's final layout missed the ``core_clk`` insertion (522.7 ps at SS
 against 350 ps) and skew (170.0 ps against 80 ps). The clock path diagnosis
