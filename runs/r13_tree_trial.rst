@@ -74,6 +74,9 @@ r11    tree stage of r11 (reference)                          391.5 / 398.7 / 42
 10     SLVT barred while the tree is built (1daadbf): trial   289.7 / 294.2 / 323.4 / 355.8 / 364.7
        7 had put two SLVT buffers on the trunks to the
        packet unit and the lane FIFO; none after it
+11     a buffer halfway from each first-level gate to the     289.7 / 295.3 / 324.0 / 355.7 / 372.4
+       middle of its sinks, driving the gate's tree
+       (dropped, worse)
 =====  =====================================================  =========================================
 
 Figures of trial 7, from the stage's own lines:
