@@ -151,3 +151,8 @@ ECO input outside make (the script cut after its count of changed cells):
 
 645 cells instead of 16; the route that follows is a full route either way.
 Not yet run through the route and sign-off.
+
+``make views`` then ran on the same final layout (its stamps unchanged):
+GDS, netlist, SPEF, both SDC files, an abstract LEF of 150.336 x 225.72 um
+with 696 pins, and a Liberty timing model with the same 696 pins for SS and
+for FF, in ``build/views``.

@@ -166,4 +166,6 @@ Every miss stands in `signoff/pending`. The main ones:
   and 0.88 points.
 - The synthesized size is 1.7 times the plan's estimate (run r01).
 - `make views` (GDS, netlist, SPEF, SDC, abstract LEF, a Liberty timing
-  model per corner) has run only on the tree-stage database.
+  model per corner) ran on r12's final layout, in its build folder: 696
+  pins in the LEF (150.336 x 225.72 um) and in each Liberty model. The
+  views are not committed; they are as far from sign-off as that layout.
