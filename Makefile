@@ -13,13 +13,16 @@ PYTHON ?= python3
 -include model/murphi/model.mk
 -include sim/scan_shift/scan_shift.mk
 
-.PHONY: help ci ci-function ci-scan scan-chains check-slvt reset-x bench model-test picture signoff views view-files pin-table views-excerpt
+.PHONY: help ci ci-function ci-scan scan-chains check-slvt reset-x bench model-test picture signoff views view-files pin-table views-excerpt check-outline release-excerpts
 
 help:
 	@echo "make ci         checks that run on every landing"
 	@echo "make bench      testbench runs on the RTL through signoff"
 	@echo "make signoff    every level from a clean checkout to GDS, then signoff and the own checks"
 	@echo "make model      the Murphi models (needs rumur)"
+	@echo "make views      hand-off views of the final layout and their checks"
+	@echo "make check-outline   the final die against the outline fixed at RTL freeze"
+	@echo "make release-excerpts   runs/ excerpts of the lane skew, idle power and outline reports"
 
 # function checks on the RTL
 bench:
@@ -95,6 +98,16 @@ signoff: final
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_run.log || status=1; \
 	exit $$status
 
+# the released die against the outline fixed at RTL freeze (d8c885f)
+OUTLINE_DB ?= $(FLOW_RESULTS)/6_final.odb
+OUTLINE_WIDTH_UM := 150.336
+OUTLINE_HEIGHT_UM := 225.720
+check-outline:
+	mkdir -p $(BUILD)/outline
+	set -o pipefail; OUTLINE_DB=$(OUTLINE_DB) OUTLINE_WIDTH_UM=$(OUTLINE_WIDTH_UM) OUTLINE_HEIGHT_UM=$(OUTLINE_HEIGHT_UM) \
+	  openroad -no_init -exit flow/scripts/check_outline.tcl 2>&1 | tee $(BUILD)/outline/check.log
+	grep -qx "OUTLINE PASS" $(BUILD)/outline/check.log
+
 # hand-off views for integration: GDS, netlist, SPEF, constraints of both
 # modes for each corner, an abstract LEF, and a Liberty timing model for each
 # corner, then their checks. view-files builds them from the results folder
@@ -161,3 +174,10 @@ pin-table:
 # the committed excerpt of the last views built
 views-excerpt:
 	$(PYTHON) flow/scripts/views_excerpt.py --views $(VIEW_DIR) --work $(VIEW_WORK) --output runs/views_excerpt.rst
+
+# short excerpts of the release reports for runs/ (per-lane skew, idle to
+# full-load power, outline), from the logs of check-clocks, idle-power and
+# check-outline on this build. RELEASE_RUN names the run that made them.
+RELEASE_RUN ?= the final layout of $(shell git rev-parse --short HEAD)
+release-excerpts:
+	$(PYTHON) flow/scripts/release_excerpts.py --build $(BUILD) --run "$(RELEASE_RUN)" --output-dir runs
