@@ -218,3 +218,14 @@ that ``make views`` built from r12's final layout.
      - 585 rect-only violations on M5 left by the double-width trunk rule,
        no legal width in the kit
      - 7,764 resizer hold buffers at the tree stage, no chains there
+   * - r18 tree stage and global route with a 20 ps latency padding window
+       (30 ps in the flow), on r14's placement
+     - e7fce90 (RTL d8c885f), CLOCK_PAD_WINDOW=20
+     - global route
+     - +10.3 at global route (flow session, lane pins aside; +10.9 at 30 ps)
+     - not read
+     - -3.9 at global route (-3.6 at 30 ps)
+     - 0 (24.67% of resources used)
+     - n/a
+     - tree estimate spread 65.5 ps (75.0 at 30 ps); 1,107 padding cells
+       (607 at 30 ps), 111 of them on ungated branches (85); not adopted
