@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] eco_repairs.tcl]
 # the ECO stage: the last check and repairs on the routed and filled
 # database, in a session of its own. the route stage has already run its own
 # repair rounds in the router's session (route_eco.tcl), so this stage
-# normally finds nothing to change and writes the database as it read it.
+# normally finds nothing to repair: it sets the lane pin cells' type (below)
+# and writes the database.
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 eco_constraints
 source $::env(FASTROUTE_TCL)
@@ -16,7 +17,87 @@ set_thread_count $::env(NUM_CORES)
 eco_parasitics $::env(ECO_SPEF)
 
 set block [ord::get_db_block]
-remove_fillers
+
+# lane pin cells
+# the lane windows (each lane's outputs against its forwarded clock at the
+# pins, +/-40 ps) depend on the cell types between the output flops and the
+# pins, and the flow times no lane pin (see eco_constraints), so those cells
+# kept whatever type the placement's buffering gave them. r14 met the window
+# with every pin buffer in SLVT, which the tree stage's two-corner setup
+# repair had chosen while it still repaired the lane pins; with the lane pins
+# set aside there, the release run of 8b06d3e kept them in LVT and sign-off
+# read lane 1's data 11.9 ps over the window at SS. every inverter and
+# buffer from a lane output flop to its pin is set here to the SLVT cell of
+# the same size, whose layout has the same outline and pins, so no wire
+# changes, and is marked dont_touch.
+proc lane_pin_cells {block} {
+  set cells {}
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^phy_lane[0-3]_(data\[[0-9]+\]|hs_req)$} [$bterm getName]]} {
+      continue
+    }
+    incr ports
+    set net [$bterm getNet]
+    set reached 0
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[[$driver getMaster] isSequential]} {
+        set reached 1
+        break
+      }
+      if {![regexp {^(INV|BUF)} $master]} {
+        break
+      }
+      lappend cells $driver
+      set input ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input $iterm
+        }
+      }
+      set net [$input getNet]
+    }
+    if {!$reached} {
+      utl::error FLW 963 "[$bterm getName] is not driven from a flop through inverters and buffers"
+    }
+  }
+  if {$ports != 68} {
+    utl::error FLW 964 "$ports lane output pins found, not 68"
+  }
+  return $cells
+}
+set db [ord::get_db]
+set swapped 0
+set lane_cells [lane_pin_cells $block]
+foreach inst $lane_cells {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $name -> base flavor]} {
+    utl::error FLW 965 "[$inst getName]: no flavor in $name"
+  }
+  if {$flavor ne "SL"} {
+    set target [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$target eq "NULL" || [$target getWidth] != [$master getWidth] || [$target getHeight] != [$master getHeight]} {
+      utl::error FLW 966 "[$inst getName]: no SLVT cell of the same outline as $name"
+    }
+    $inst swapMaster $target
+    incr swapped
+  }
+  $inst setDoNotTouch 1
+}
+utl::info FLW 962 "[llength $lane_cells] lane pin cells, $swapped set to SLVT, all dont_touch"
+# the extraction was read before the swap; the new cells' pins are those of
+# the old ones, so the parasitics stand
 global_route -start_incremental
 # repairs only where the extraction shows a miss: the setup repair's trial
 # moves that it takes back leave their nets without wires, which a session
