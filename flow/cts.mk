@@ -22,7 +22,3 @@ export CTS_GATE_CLUSTER_DIAMETER = 30
 # leaf buffers whose registers see a slower clock edge than this at SS on the
 # estimate are copied per part of their sinks within 30 um
 export CLOCK_LEAF_SLEW = 50
-
-# leaf nets whose registers arrive more than this before the median register
-# on the estimate get delay buffers ahead of them
-export CLOCK_PAD_WINDOW ?= 30

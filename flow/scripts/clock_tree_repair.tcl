@@ -205,8 +205,7 @@ utl::info FLW 946 "[dict size $long_leaves] leaf nets with a register clock slew
 # the builder balances each tree on its own, so registers on the root trees
 # and on short branches of the gated trees arrive early against those behind
 # the second-level gates. each leaf net that drives registers and arrives more
-# than CLOCK_PAD_WINDOW ps before the median register gets a buffer chain in
-# front of them.
+# than 30 ps before the median register gets a buffer chain in front of them.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -258,7 +257,7 @@ foreach pass {1 2} {
       continue
     }
     set deficit [expr {$target - [late_arrival $pins]}]
-    if {$deficit < $::env(CLOCK_PAD_WINDOW)} {
+    if {$deficit < 30} {
       continue
     }
     set count [expr {max(1, int($deficit / 25))}]
