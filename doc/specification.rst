@@ -419,7 +419,12 @@ the pin (about 157 ps at SS and 74 ps at FF into 18 fF), the clock left 25 to
 about 74 ps at SS and 38 ps at FF, and with the gate the branch takes 92 to
 95 ps and 49 to 50 ps, which centres the window at both corners with about
 8 ps to spare at SS. The window depends on the output flops' and pin
-buffers' cell types as well. The
+buffers' cell types as well: the output flops are SDFHx1 in SLVT, and every
+inverter and buffer between an output flop and its pin is set to SLVT at
+its size and marked dont_touch in the ECO stage, since no stage of the flow
+times the lane pins (its sessions load both corners, which mixes the
+generated clocks' latencies). With the pin buffers left in LVT the late
+data of lanes 1 to 3 came 9 to 11 ps over the window at SS (run r19). The
 delay cells and the gate are marked dont_touch. The PHY samples on the falling edge with
 0.9 ns setup and 0.6 ns hold, which a 40 ps window meets with over 1.7 ns to
 spare.

@@ -299,6 +299,94 @@ utl::info FLW 938 "$padded leaf nets padded, $stages delay buffers. core_clk arr
 # hold repair.
 source [file join [file dirname [info script]] scan_order.tcl]
 
+# lane scan branches
+# each lane output flop's QN drives its pin's inverter and the next flop of
+# the lane_clk scan chain, which since the order above may sit in another
+# lane's cluster: in r19 lane 1's data[15] reached a buffer 24 um away, the
+# QN carried 6.4 fF (1.6 fF where the branch was short) and took 73 ps
+# (53 ps), and the data of lanes 1 to 3 came 9 to 11 ps over their window at
+# SS. the flow times no lane pin, so nothing else shields the QN. each such
+# branch gets a buffer beside its flop, marked dont_touch, so that the QN
+# drives two cell inputs and a short wire whatever the chain's route.
+proc lane_pin_path {inst} {
+  # an inverter or buffer that leads to a port through at most three more
+  for {set depth 0} {$depth < 4} {incr depth} {
+    if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "" || [llength [$net getITerms]] != 2} {
+      return 0
+    }
+    set inst $next
+  }
+  return 0
+}
+set lane_flops 0
+set lane_branches 0
+foreach inst [$block getInsts] {
+  if {![regexp {^gen_lane\[[0-3]\][./]u_cluster[./]} [string map {\\ ""} [$inst getName]]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set qn [$inst findITerm QN]
+  if {$qn eq "NULL" || [$qn getNet] eq "NULL"} {
+    continue
+  }
+  set pin_path ""
+  set branch {}
+  foreach iterm [[$qn getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {$pin_path eq "" && [lane_pin_path [$iterm getInst]]} {
+      set pin_path [$iterm getInst]
+    } else {
+      lappend branch "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$pin_path eq ""} {
+    continue
+  }
+  incr lane_flops
+  if {[llength $branch] == 0} {
+    continue
+  }
+  set loads [get_pins $branch]
+  if {[llength $loads] != [llength $branch]} {
+    utl::error FLW 968 "[$inst getName]: [llength $branch] scan branch pins, [llength $loads] found by the timer"
+  }
+  insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -buffer_name lane_scan_branch
+  set buffer [$block findInst [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]]]
+  if {$buffer eq "NULL" || ![string match lane_scan_branch* [$buffer getName]]} {
+    utl::error FLW 969 "[$inst getName]: no scan branch buffer after insert_buffer"
+  }
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr lane_branches
+}
+if {$lane_flops != 68} {
+  utl::error FLW 967 "$lane_flops lane output flops found, not 68"
+}
+utl::info FLW 971 "$lane_flops lane output flops, $lane_branches scan branches buffered beside their flop"
+
 # trunk rule
 # every core_clk net that feeds only buffers and gates, from the pin down to
 # the gated trees' leaf buffers, is routed at double spacing, which cuts the
