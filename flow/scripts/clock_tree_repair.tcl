@@ -368,12 +368,22 @@ foreach inst [$block getInsts] {
   if {[llength $branch] == 0} {
     continue
   }
-  set loads [get_pins $branch]
+  # the timer's pins of the branch, found from the flop's own QN pin, since
+  # the sinks' names need not match as patterns
+  set qn_pin [get_pins -quiet [$inst getName]/QN]
+  set loads {}
+  if {[llength $qn_pin] == 1} {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $qn_pin] -filter "direction == input"] {
+      if {[[[sta::sta_to_db_pin $pin] getInst] getName] ne [$pin_path getName]} {
+        lappend loads $pin
+      }
+    }
+  }
   if {[llength $loads] != [llength $branch]} {
     utl::error FLW 968 "[$inst getName]: [llength $branch] scan branch pins, [llength $loads] found by the timer"
   }
   insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -buffer_name lane_scan_branch
-  set buffer [$block findInst [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]]]
+  set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]]
   if {$buffer eq "NULL" || ![string match lane_scan_branch* [$buffer getName]]} {
     utl::error FLW 969 "[$inst getName]: no scan branch buffer after insert_buffer"
   }
