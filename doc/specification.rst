@@ -424,7 +424,11 @@ inverter and buffer between an output flop and its pin is set to SLVT at
 its size and marked dont_touch in the ECO stage, since no stage of the flow
 times the lane pins (its sessions load both corners, which mixes the
 generated clocks' latencies). With the pin buffers left in LVT the late
-data of lanes 1 to 3 came 9 to 11 ps over the window at SS (run r19). The
+data of lanes 1 to 3 came 9 to 11 ps over the window at SS (run r19). Each
+output flop's QN drives only its pin's inverter and a buffer beside the
+flop that starts its scan hop (BUFx2, dont_touch, placed by the tree
+stage), since a scan hop that leaves the cluster put up to 6.4 fF on the
+QN and made its data 20 ps later (run r19). The
 delay cells and the gate are marked dont_touch. The PHY samples on the falling edge with
 0.9 ns setup and 0.6 ns hold, which a 40 ps window meets with over 1.7 ns to
 spare.

@@ -229,3 +229,18 @@ that ``make views`` built from r12's final layout.
      - n/a
      - tree estimate spread 65.5 ps (75.0 at 30 ps); 1,107 padding cells
        (607 at 30 ps), 111 of them on ungated branches (85); not adopted
+   * - r19 the release run: ``make signoff`` from a clean checkout, 2 h 53 min
+       on 8 threads; then its ECO stage again with the lane pin cells in SLVT
+     - 8b06d3e (RTL d8c885f); ECO stage of 421eb7a
+     - sign-off: SIGNOFF FAIL on slack only (lane 1 to 3's data over their
+       window at SS)
+     - -5.8 at the lane pins (output setup, 3 endpoints; -11.9 before the
+       ECO stage); register setup +24.8
+     - -13.7 at the lane pins (-36.4 before the ECO stage)
+     - +0.46 (FF), +10.5 (SS)
+     - 0 (24.64% of resources used)
+     - 0 (detailed route and both repair rounds), DRC and LVS pass
+     - 109,787 cells; 7,764 resizer hold buffers at the tree stage, 960
+       endpoints mended at global route, 688 in the route stage's first
+       round; core_clk insertion 336.3 ps and skew 72.5 ps at SS (67.5 ps at
+       FF) pass

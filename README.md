@@ -10,58 +10,53 @@ D-PHY lanes at 187.5 MHz. Software sets the picture and slice geometry over
 APB. It is one flat hard block in ASAP7, with 15 SRAMs, four clocks and two
 modes (`func` and scan `shift`).
 
-![routed layout, run r14](runs/6_final.png)
+![routed layout, run r19](runs/6_final.png)
 
-The picture is the final layout of the frozen RTL with the rebuilt clock
-tree stage, run r14: three slice bands, slice 0 at the north, each with its
-four balance FIFOs as two facing pairs and its chunk buffer at the east end,
-the encoder pins on the west edge and the PHY lanes on the east edge.
+The picture is the final layout of the frozen RTL from run r19, the release
+run: three slice bands, slice 0 at the north, each with its four balance
+FIFOs as two facing pairs and its chunk buffer at the east end, the encoder
+pins on the west edge and the PHY lanes on the east edge.
 
 **Status: not signed off.** The RTL is frozen at commit d8c885f (see RTL
-freeze below). The last routed layout is r14 (6b995aa, the rebuilt tree
-stage, from a clean clone over two sessions). Its route stage ran repair
-rounds in the router's own session, which ended with every setup and hold
-endpoint met in sign-off and without the second full route that the ECO
-stage needed before. Its whole sign-off run ended SIGNOFF FAIL: one gate
-copy of the tree stage had no clock, which left three size FIFO flops
-unclocked and failed the gate-level, equivalence and crossing checks, and 11
-register clock pins of one leaf exceed the clock pin slew limit. The own
-clock check passes the `core_clk` insertion (347.2 ps at SS) and misses the
-skew by 2.1 ps at SS. The causes of the unclocked flops and of the slew are
-fixed in the tree stage since (8d093f8, f17723b), as are the tree stage's
-setup misses at the clock gates' enables, and the scan chains follow the
-tree's leaves (r15, r16). A route of these changes on r14's placement (r17)
-was stopped in the detailed route on rect-only violations of a double-width
-trunk rule, which is no legal width in this kit; the trunks now get double
-spacing at the default width. None of it has been routed to the end yet. See
-Open items and runs/.
+freeze below). The last whole run is r19: `make signoff` from a clean
+checkout of 8b06d3e took 2 h 53 min on 8 threads, and its ECO stage was run
+again at 421eb7a. Sign-off ends SIGNOFF FAIL on one check, slack: the data
+of lanes 1 to 3 leaves up to 5.8 ps after the +40 ps window against the
+forwarded clock at SS (3 of 116 lane pin endpoints). All 27 other checks
+pass, among them every register setup and hold path, the clock checks,
+gate-level simulation, equivalence, power, IR, DRC and LVS; the own checks
+pass the `core_clk` insertion (336.3 ps) and skew (72.5 ps at SS, 67.5 ps
+at FF), the idle ratio, scan shift and the outline. The cause of the lane
+miss is a scan hop that loads each lane output flop's QN with a long wire;
+the tree stage buffers those branches beside their flops since 5d66350,
+which run r20 routes from a clean checkout. See Open items and runs/.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS | 1.176 ns | frozen RTL, rebuilt tree, final layout: +1.4 ps worst over every corner and mode (sign-off), met; r12 with r11's tree: -2.2 ps on 1 endpoint | r14, 6b995aa; r12, ac78d53 |
-| hold at SS and FF | no negative slack | frozen RTL, rebuilt tree, final layout: +0.8 ps worst (sign-off), met, after the route stage's repair rounds (1,564 chain buffers); r12: -3.8 ps at FF on 2 | r14, 6b995aa; r12, ac78d53 |
+| `core_clk` setup at SS | 1.176 ns | frozen RTL, final layout: +24.8 ps worst register setup at SS (a balance FIFO read pointer to a gate copy's enable), met; r14: +1.4 ps | r19, 8b06d3e + ECO stage 421eb7a; r14, 6b995aa |
+| hold at SS and FF | no negative slack | frozen RTL, final layout: +10.5 ps at SS, +0.46 ps at FF (sign-off), met | r19, 8b06d3e + ECO stage 421eb7a |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
-| `core_clk` insertion | at most 350 ps | frozen RTL, rebuilt tree, final layout: 347.2 ps at SS (mean 297.2), 243.0 ps at FF, register file pins 281.0 to 337.8 ps at SS, met; the tree stage's estimate was 364.7 ps. r12 with r11's tree: 520.1 ps | r14, 6b995aa; r12, ac78d53 |
-| `core_clk` skew | at most 80 ps | frozen RTL, rebuilt tree, final layout: 82.1 ps at SS, not met; 77.3 ps at FF. r12: 166.7 ps at SS | r14, 6b995aa; r12, ac78d53 |
-| `lane_clk` insertion | at most 350 ps | frozen RTL, final layout: 180.6 ps at SS, 109.4 ps at FF | r14, 6b995aa |
-| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, final layout: -19.2 to +37.6 ps at SS, -10.0 to +28.7 ps at FF, all four lanes (2.4 ps of margin at SS) | r14, 6b995aa |
-| four forwarded clocks | within 150 ps | frozen RTL, final layout: 17.2 ps at SS, 15.4 ps at FF | r14, 6b995aa |
-| routing | no overflow, no violation | frozen RTL, rebuilt tree: global route 0 overflow (24.40% used); detailed route and the repair rounds' routes 0 violations, 636,371 um, 1,203,502 vias | r14, 6b995aa |
+| `core_clk` insertion | at most 350 ps | frozen RTL, final layout: 336.3 ps at SS (mean 294.5), 233.3 ps at FF, register file pins 281.8 to 321.9 ps at SS, met; the tree stage's estimate was 364.7 ps. r14: 347.2 ps | r19, 8b06d3e + ECO stage 421eb7a; r14, 6b995aa |
+| `core_clk` skew | at most 80 ps | frozen RTL, final layout: 72.5 ps at SS, 67.5 ps at FF, met; r14: 82.1 ps at SS | r19, 8b06d3e + ECO stage 421eb7a; r14, 6b995aa |
+| `lane_clk` insertion | at most 350 ps | frozen RTL, final layout: 174.7 ps at SS, 105.8 ps at FF | r19, 8b06d3e + ECO stage 421eb7a |
+| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, final layout: -18.8 to +44.8 ps at SS, not met on lanes 1 to 3 (+44.8, +43.1, +42.8 ps; lane 0 -15.7 to +22.2 ps); -10.0 to +27.5 ps at FF, met. Sign-off's output setup -5.8 ps on 3 pins. r14: -19.2 to +37.6 ps at SS | r19, 8b06d3e + ECO stage 421eb7a; r14, 6b995aa |
+| four forwarded clocks | within 150 ps | frozen RTL, final layout: 17.2 ps at SS, 15.3 ps at FF | r19, 8b06d3e + ECO stage 421eb7a |
+| routing | no overflow, no violation | frozen RTL: global route 0 overflow (24.64% used); detailed route and the repair round's route 0 violations, 638,400 um, 1,153,741 vias | r19, 8b06d3e + ECO stage 421eb7a |
 | lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, d8c885f |
 | groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, d8c885f |
 | testbench on the RTL | all runs pass | 12 of 12 pass | bench, d8c885f |
 | RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches (in CI) | coverage, ee0060d |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, ee0060d |
-| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 120,595 on r14's final layout (129,394 on r12's); 114,230 instances at global route with the scan chains ordered by the tree's leaves (124,431 before) | d8c885f; r14; r15, 68e1bcd |
-| outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; sign-off's goals pass on the final layout | d8c885f; r14, 6b995aa |
-| SLVT share | at most 28% of cells | 5.12% of 120,595 cells on the final layout (`make check-slvt`) | r14, 6b995aa |
+| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 109,787 on the final layout (120,595 on r14's) | d8c885f; r19, 8b06d3e + ECO stage 421eb7a |
+| outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; the final die equals it (`make check-outline`) and sign-off's goals pass | d8c885f; r19, 8b06d3e + ECO stage 421eb7a |
+| SLVT share | at most 28% of cells | 5.65% of 109,787 cells on the final layout (`make check-slvt`) | r19, 8b06d3e + ECO stage 421eb7a |
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
-| scan shift through every chain | every chain shifts | r14's final netlist: 9 of 10 chains shift, the chain through the 3 unclocked flops fails; r12: all ten chains (17,757 flops) pass | r14, 6b995aa; r12, ac78d53 |
-| static IR drop | 3% per rail | 1.01% (7.0 mV), fed at the M9 straps; not measured on r14, whose workload fails on the unclocked flops | r12 whole sign-off run, ac78d53 |
-| idle to full-load standard-cell power | at most 15% | 14.12% (1.194 of 8.456 mW at TT); not measured on r14, whose workload fails on the unclocked flops | r12, ac78d53 |
-| sign-off | SIGNOFF PASS | r14: SIGNOFF FAIL. 18 checks pass (DRC, LVS, routing, electrical, slack apart from its stale pending row); gatesim, equiv, rtl, structure, crossings, constrained, power and IR fail on the 3 unclocked flops; clocks is open (clock pin slew 89.7 ps at TT on 11 pins); record fails against r12's record. r12: SIGNOFF OPEN | r14, 6b995aa; r12, ac78d53 |
+| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) shift on the final netlist, and match the chain file (`make scan-chains`) | r19, 8b06d3e + ECO stage 421eb7a |
+| static IR drop | 3% per rail | 0.95% (6.7 mV), fed at the M9 straps | r19, 8b06d3e + ECO stage 421eb7a |
+| idle to full-load standard-cell power | at most 15% | 14.60% at TT (runs/release_idle_power.rst); 14.58% before the ECO stage again | r19, 8b06d3e + ECO stage 421eb7a |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack fails on the lane pins (output setup -5.8 ps at SS on 3 of 116), the 27 other checks pass | r19, 8b06d3e + ECO stage 421eb7a |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
@@ -86,6 +81,8 @@ KLayout, and Python 3. The Murphi models need rumur (Debian package `rumur`).
 | `make scan-shift` | a pattern through every scan chain of the final netlist |
 | `make hold-shift` | hold slack shift per endpoint from the tree stage's and the global routes' estimates to the routed extraction, on the build in `HOLD_SHIFT_RESULTS` |
 | `make views` | the hand-off views in `build/views`: GDS, netlist, SPEF, abstract LEF, a Liberty timing model for each corner, the constraints of both modes for each corner written out so that they need no sign-off procedure, and their checks (see the integration notes) |
+| `make check-outline` | the final die against the outline fixed at RTL freeze, to the database unit |
+| `make release-excerpts` | short excerpts in runs/ of the per-lane skew, the idle to full-load power and the outline check, from their logs in build/ |
 | `make pin-table` | the east-edge pin table of the integration notes, from the final layout, checked against the order file |
 | `make views-excerpt` | `runs/views_excerpt.rst` from the last views built |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE`), written to `runs/` |
@@ -132,49 +129,43 @@ macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- r14's final layout fails sign-off on three size FIFO flops without a
-  clock (gate-level runs, equivalence, crossings, constraints, power and IR
-  follow from them). The tree stage had given two gate copies the same
-  point, and the clock tree builder, which keys its sinks by location,
-  dropped one of them. The chain file check found it (r15); every gate copy
-  gets a point of its own since 8d093f8 (r16). Not yet routed.
-- Clock pin slew: 89.7 ps at TT against 60 ps on the 11 registers of one
-  packet unit leaf, 28 x 55 um across (r14). The tree stage's estimate shows
-  the same pins (83.5 ps at SS). Leaf buffers whose registers see more than
-  50 ps on the estimate are copied per part of their sinks within 30 um
-  since f17723b (worst 48.6 ps after), not yet routed.
-- `core_clk` skew 82.1 ps at SS against 80 ps (r14; 77.3 ps at FF). The
-  insertion passes at 347.2 ps, 17 ps under the tree stage's estimate, and
-  the earliest registers gained the most. A double-width rule on the gated
-  trees' trunks (c24a8bb) is no legal width in this kit: the detailed route
-  of r17 was left with rect-only violations on M5 that it did not clear,
-  and was stopped. The trunks now get double spacing at the default width
-  (fa0d073), not yet routed. The stage's own estimate stays at 364.7 ps,
-  about 35 ps over the specification's 330 ps aim, and three cluster-size
-  trials moved it by at most 3 ps (r16).
-- The route stage's repair rounds replace the ECO stage's route from no
-  wires: r14's route stage took 2 h 28 min with two rounds, the detailed
-  route itself 57 minutes. A round now starts only on a real miss, which
-  would have saved the second round (about 35 minutes). The ECO stage still
-  routes from no wires if the filled layout has a miss, because a router
-  that reads a routed database in a new session reads spacing violations on
-  its own clean wires and stopped on DRT-1231 in every such route (r06 to
-  r11). `make signoff` from a clean checkout has not been timed with the
-  repair rounds.
-- Hold cells: with the scan chains ordered by the tree's leaves (r15), 7,696
-  resizer hold buffers at the tree stage, no chains there and 1,122
-  endpoints mended at global route, against 11,844, 4,144 buffers and 2,025
-  (r14). The 8 ps margin rests on the measured shift from the global
-  routes to the routed design (r15); scan inputs launched from the same
-  clock net shift by at most 8.1 ps.
-- The lane windows keep 2.4 ps of margin at SS (r14), and the idle ratio
-  was last measured on r12 (14.12% against 15%).
+- Lane windows (r19): the late data of lanes 1 to 3 reaches the pins up to
+  4.8 ps after the +40 ps window at SS (sign-off's output setup -5.8 ps on
+  3 pins). Three attempts so far: r14 met the window with 2.4 ps to spare
+  only because the tree stage's setup repair, then still timing the lane
+  pins, had put every pin buffer in SLVT and buffered each output flop's
+  scan hop; with the lane pins set aside there (they mix the corners in a
+  two-corner session) neither happened, and r19's clean run missed by
+  11.9 ps. The ECO stage now sets the pin path cells to SLVT and dont_touch
+  (421eb7a, 6.1 ps back). The rest comes from the output flops' QN, which
+  also drive scan hops leaving their cluster (6.4 fF against 1.6 fF); the
+  tree stage now puts a buffer beside each flop on that branch (5d66350),
+  which run r20 routes from a clean checkout. The window is still centred
+  late at SS (lane 0 -15.7 to +22.2 ps, lanes 1 to 3 about -15 to +44 ps),
+  so the margin stays thin until the flow can time the lane pins one
+  corner at a time.
+- `make signoff` from a clean checkout took 2 h 53 min on 8 threads (r19),
+  within the 5 hours the closure asks for: the route stage ran one repair
+  round and found nothing in its second, and the ECO stage only checked.
+- Hold cells (r19): 7,764 resizer hold buffers at the tree stage, 960
+  endpoints mended with chains at global route and 688 in the route
+  stage's first round, against 11,844, 2,025 and 1,564 in r14; 109,787
+  cells on the final layout (120,595 in r14).
+- Thin margins: the idle ratio is 14.60% against 15% and the hold slack at
+  FF +0.46 ps, both met.
+- The tree stage's estimate stays at 364.7 ps, about 35 ps over the
+  specification's 330 ps aim; the routed tree came 28 ps under it (336.3
+  ps), and the skew passes (72.5 ps at SS). A 20 ps latency padding window
+  (r18) lowers the estimate's spread to 65.5 ps at the cost of 500 padding
+  cells; not adopted.
 - The synthesized size is 1.7 times the plan's estimate (run r01).
 - Hand-off views: `make views` builds GDS, netlist, SPEF, an abstract LEF,
   Liberty models at SS and FF and stand-alone constraints for both modes at
-  each corner, with their checks; the committed excerpt is of r12's final
-  layout (run record "Hand-off views of run r12's final layout"). The
-  Liberty models are estimates, as the register files have a typical view
-  only. On r12's layout the hand-off constraints read hold +26.3 ps (SS)
-  and +6.1 ps (FF) in `shift`, while r12's sign-off run read the same hold
-  misses in `shift` as in `func`; the difference is not explained yet.
+  each corner, with their checks; the committed excerpt is still of r12's
+  final layout (run record "Hand-off views of run r12's final layout"), as
+  the release layout is r20's. The Liberty models are estimates, as the
+  register files have a typical view only. On r12's layout the hand-off
+  constraints read hold +26.3 ps (SS) and +6.1 ps (FF) in `shift`, while
+  sign-off reads the same hold paths in `shift` as in `func` (r19: +10.5
+  ps at SS, +0.46 ps at FF, scan inputs among them); the difference is not
+  explained yet.
