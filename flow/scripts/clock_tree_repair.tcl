@@ -339,6 +339,9 @@ proc lane_pin_path {inst} {
   }
   return 0
 }
+# the scan order changed nets after the last estimate, and insert_buffer
+# stops on stale parasitics (EST-0104 in the second start of r20)
+estimate_parasitics -placement
 set lane_flops 0
 set lane_branches 0
 foreach inst [$block getInsts] {
