@@ -309,7 +309,7 @@ source [file join [file dirname [info script]] scan_order.tcl]
 # branch gets a buffer beside its flop, marked dont_touch, so that the QN
 # drives two cell inputs and a short wire whatever the chain's route.
 proc lane_pin_path {inst} {
-  # an inverter or buffer that leads to a port through at most three more
+  # an inverter or buffer that leads to a lane pin through at most three more
   for {set depth 0} {$depth < 4} {incr depth} {
     if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
       return 0
@@ -323,8 +323,9 @@ proc lane_pin_path {inst} {
     if {$net eq "NULL"} {
       return 0
     }
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
+    foreach bterm [$net getBTerms] {
+      # a lane pin, not the scan output that ends the lane_clk chain
+      return [regexp {^phy_lane[0-3]_(data\[[0-9]+\]|hs_req)$} [$bterm getName]]
     }
     set next ""
     foreach iterm [$net getITerms] {
