@@ -181,8 +181,25 @@ their first buffer. In r14
 the tree stage's setup repair, then still timing the lane pins, had put a
 buffer (``rebuffer*``) beside every such flop; nothing does that now.
 
-Fix (56d09e2, 5d66350): the tree stage puts a buffer (BUFx2) on each lane
-output flop's scan branch beside the flop, after the scan order and ahead
-of the repairs, and marks it dont_touch (FLW 971; 68 flops, 68 branches on
-r19's placement). It changes the tree stage, so it needs a run from there:
-r20.
+Fix (56d09e2, with 5d66350, 976cb80 and 13707a7): the tree stage puts a
+buffer (BUFx2) on each lane output flop's scan branch beside the flop,
+after the scan order and ahead of the repairs, and marks it dont_touch
+(FLW 971). Three starts of r20 found faults in it at the tree stage, each
+fixed before the next: the sinks' database names are no patterns for the
+timer (FLW-0968), the parasitics were stale after the scan order
+(EST-0104), and lane 3's data[2], the last flop of the lane_clk chain,
+reached the scan output port through its scan hop, which then read as its
+pin path, so that the branch buffer went into its pin path. Through
+ORFS's ``do-cts`` on r19's placement (6 threads, a build folder of its
+own) the stage then gave:
+
+::
+
+   [INFO FLW-0971] 68 lane output flops, 68 scan branches buffered beside their flop
+   [INFO RSZ-0032] Inserted 7722 hold buffers.
+
+with every pin path as before (64 BUFx6f, INVx1, SDFHx1; 1 with INVx2; 3
+with INVx4) and each QN driving its pin's inverter and its branch buffer,
+0.2 to 1.1 um from the flop (lane 1's data[15]: 146.7, 135.0 against the
+flop's 146.7, 136.1). Run r20, ``make signoff`` from a clean checkout of
+13707a7, started at 14:36:55 UTC.

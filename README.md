@@ -28,7 +28,7 @@ gate-level simulation, equivalence, power, IR, DRC and LVS; the own checks
 pass the `core_clk` insertion (336.3 ps) and skew (72.5 ps at SS, 67.5 ps
 at FF), the idle ratio, scan shift and the outline. The cause of the lane
 miss is a scan hop that loads each lane output flop's QN with a long wire;
-the tree stage buffers those branches beside their flops since 5d66350,
+the tree stage buffers those branches beside their flops since 13707a7,
 which run r20 routes from a clean checkout. See Open items and runs/.
 
 ## Targets and results
@@ -139,7 +139,7 @@ Every miss stands in `signoff/pending`. The main ones:
   11.9 ps. The ECO stage now sets the pin path cells to SLVT and dont_touch
   (421eb7a, 6.1 ps back). The rest comes from the output flops' QN, which
   also drive scan hops leaving their cluster (6.4 fF against 1.6 fF); the
-  tree stage now puts a buffer beside each flop on that branch (5d66350),
+  tree stage now puts a buffer beside each flop on that branch (13707a7),
   which run r20 routes from a clean checkout. The window is still centred
   late at SS (lane 0 -15.7 to +22.2 ps, lanes 1 to 3 about -15 to +44 ps),
   so the margin stays thin until the flow can time the lane pins one
