@@ -203,3 +203,39 @@ with INVx4) and each QN driving its pin's inverter and its branch buffer,
 0.2 to 1.1 um from the flop (lane 1's data[15]: 146.7, 135.0 against the
 flop's 146.7, 136.1). Run r20, ``make signoff`` from a clean checkout of
 13707a7, started at 14:36:55 UTC.
+
+Hand-off views of r19's final layout
+------------------------------------
+
+``make view-files NUM_CORES=4`` in the same clone and build, after the ECO
+stage's run: every check passed (``HANDOFF SDC PASS`` for both modes at
+both corners, ``PIN ORDER PASS: 74 east-edge pins``, ``VIEWS CONSISTENT:
+694 signal pins``), and ``make views-excerpt`` wrote
+``runs/views_excerpt.rst``. The hand-off checks read, in OpenSTA, the
+same worst slacks from the hand-off constraints as from the project's:
+
+::
+
+   func  slow  setup -5.831  hold 10.482   output_setup -5.831
+   func  fast  setup 11.547  hold  0.457
+   shift slow  setup 724.848 hold 24.054
+   shift fast  setup 778.486 hold  8.020
+
+In ``func`` these equal sign-off's figures; in ``shift`` sign-off reads
+hold +10.5 ps at SS and +0.46 ps at FF, on the func paths. The cause, read
+in OpenSTA on the view netlist and SPEF at SS with a scratch script (not
+committed):
+
+::
+
+   CNT whanganui_ssm_func_slow.sdc: register clock pins with a rising edge 17778, without 0
+   CNT whanganui_ssm_shift_slow.sdc: register clock pins with a rising edge 241, without 17537
+   ONE whanganui_ssm_shift_slow.sdc gen_slice[0].u_slice.u_input_stage.size_q[2]_reg/SI: no path
+   ONE whanganui_ssm_shift_slow.sdc CLK arrival rise max -INF clocks core_clk
+
+The ``shift`` constraints hold ``test_mode`` at 1, and with it every clock
+gate's test enable; OpenSTA then passes no rising edge through the kit's
+clock gate, so the registers behind the gates are untimed there. Sign-off
+times them. This explains the difference first seen on r12's views, and it
+is a limit of the hand-off ``shift`` constraints for an SoC that times
+shift in OpenSTA (integration notes, "Scan shift at the top").

@@ -161,11 +161,16 @@ Every miss stands in `signoff/pending`. The main ones:
 - The synthesized size is 1.7 times the plan's estimate (run r01).
 - Hand-off views: `make views` builds GDS, netlist, SPEF, an abstract LEF,
   Liberty models at SS and FF and stand-alone constraints for both modes at
-  each corner, with their checks; the committed excerpt is still of r12's
-  final layout (run record "Hand-off views of run r12's final layout"), as
-  the release layout is r20's. The Liberty models are estimates, as the
+  each corner, with their checks; the committed excerpt is of r19's final
+  layout (runs/views_excerpt.rst); the release views are to come from a
+  passing run. The Liberty models are estimates, as the
   register files have a typical view only. On r12's layout the hand-off
   constraints read hold +26.3 ps (SS) and +6.1 ps (FF) in `shift`, while
   sign-off reads the same hold paths in `shift` as in `func` (r19: +10.5
-  ps at SS, +0.46 ps at FF, scan inputs among them); the difference is not
-  explained yet.
+  ps at SS, +0.46 ps at FF). Cause, found on r19's views: the `shift`
+  constraints hold `test_mode` at 1 and with it every clock gate's test
+  enable, and OpenSTA then passes no rising edge through the kit's clock
+  gate, so 17,537 of 17,778 register clock pins have no clock there (none
+  in `func`). Sign-off times them; the hand-off `shift` constraints do not
+  yet serve an SoC that times shift in OpenSTA (integration notes, "Scan
+  shift at the top").
