@@ -127,7 +127,9 @@ macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 
 ## Open items
 
-Every miss stands in `signoff/pending`. The main ones:
+`signoff/pending` is set for the release run r20 (13707a7), which is
+expected to meet the lane windows: it lists only the planned size. r19's
+misses, which r20 is to clear, are the first item below. The main items:
 
 - Lane windows (r19): the late data of lanes 1 to 3 reaches the pins up to
   4.8 ps after the +40 ps window at SS (sign-off's output setup -5.8 ps on
