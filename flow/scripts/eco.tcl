@@ -157,6 +157,26 @@ if {[llength $changed] > 0} {
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
+# global_connect leaves the supply pins of dont_touch cells open, and the
+# tree stage's lane scan branch buffers are dont_touch from their start, so
+# sign-off's grid check found their 136 supply pins on no net (r20). every
+# open supply pin is tied to its supply here; the rails already reach them.
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set tied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {[dict exists $supplies $type] && [$iterm getNet] eq "NULL"} {
+      # the database refuses a connection to a dont_touch cell
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect [dict get $supplies $type]
+      $inst setDoNotTouch $kept
+      incr tied
+    }
+  }
+}
+utl::info FLW 972 "$tied open supply pins tied to their supply"
 check_placement
 write_db $::env(ECO_OUTPUT)
 
