@@ -12,51 +12,49 @@ modes (`func` and scan `shift`).
 
 ![routed layout, run r19](runs/6_final.png)
 
-The picture is the final layout of the frozen RTL from run r19, the release
-run: three slice bands, slice 0 at the north, each with its four balance
-FIFOs as two facing pairs and its chunk buffer at the east end, the encoder
-pins on the west edge and the PHY lanes on the east edge.
+The picture is the final layout of the frozen RTL from run r19: three
+slice bands, slice 0 at the north, each with its four balance FIFOs as two
+facing pairs and its chunk buffer at the east end, the encoder pins on the
+west edge and the PHY lanes on the east edge. Run r20's layout has the same
+placement.
 
-**Status: not signed off.** The RTL is frozen at commit d8c885f (see RTL
-freeze below). The last whole run is r19: `make signoff` from a clean
-checkout of 8b06d3e took 2 h 53 min on 8 threads, and its ECO stage was run
-again at 421eb7a. Sign-off ends SIGNOFF FAIL on one check, slack: the data
-of lanes 1 to 3 leaves up to 5.8 ps after the +40 ps window against the
-forwarded clock at SS (3 of 116 lane pin endpoints). All 27 other checks
-pass, among them every register setup and hold path, the clock checks,
-gate-level simulation, equivalence, power, IR, DRC and LVS; the own checks
-pass the `core_clk` insertion (336.3 ps) and skew (72.5 ps at SS, 67.5 ps
-at FF), the idle ratio, scan shift and the outline. The cause of the lane
-miss is a scan hop that loads each lane output flop's QN with a long wire;
-the tree stage buffers those branches beside their flops since 13707a7,
-which run r20 routes from a clean checkout. See Open items and runs/.
+**Status: SIGNOFF PASS on run r20.** The RTL is frozen at commit d8c885f
+(see RTL freeze below). Run r20 is `make signoff` from a clean checkout of
+13707a7 (2026-12-26, 8 threads), whose sign-off found 136 supply pins of
+new buffers on no net; the ECO stage ties them since eeba24e, and the same
+build, continued from its ECO stage at eeba24e, ended `SIGNOFF PASS
+whanganui_ssm: 28 passed`. The own checks' figures of that layout are in
+the table below and in runs/r20_release_run.rst. It is not one
+uninterrupted clean run: the clean run that needs no continuation is
+still to be made from eeba24e or later, and the release views are not yet
+built from r20. See Open items.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS | 1.176 ns | frozen RTL, final layout: +24.8 ps worst register setup at SS (a balance FIFO read pointer to a gate copy's enable), met; r14: +1.4 ps | r19, 8b06d3e + ECO stage 421eb7a; r14, 6b995aa |
-| hold at SS and FF | no negative slack | frozen RTL, final layout: +10.5 ps at SS, +0.46 ps at FF (sign-off), met | r19, 8b06d3e + ECO stage 421eb7a |
+| `core_clk` setup at SS | 1.176 ns | frozen RTL, final layout: +27.1 ps worst register setup at SS (a balance FIFO read pointer to a gate copy's enable), met | r20, 13707a7 + ECO stage eeba24e |
+| hold at SS and FF | no negative slack | frozen RTL, final layout: +14.5 ps at SS, +0.26 ps at FF (sign-off), met | r20, 13707a7 + ECO stage eeba24e |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
-| `core_clk` insertion | at most 350 ps | frozen RTL, final layout: 336.3 ps at SS (mean 294.5), 233.3 ps at FF, register file pins 281.8 to 321.9 ps at SS, met; the tree stage's estimate was 364.7 ps. r14: 347.2 ps | r19, 8b06d3e + ECO stage 421eb7a; r14, 6b995aa |
-| `core_clk` skew | at most 80 ps | frozen RTL, final layout: 72.5 ps at SS, 67.5 ps at FF, met; r14: 82.1 ps at SS | r19, 8b06d3e + ECO stage 421eb7a; r14, 6b995aa |
-| `lane_clk` insertion | at most 350 ps | frozen RTL, final layout: 174.7 ps at SS, 105.8 ps at FF | r19, 8b06d3e + ECO stage 421eb7a |
-| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, final layout: -18.8 to +44.8 ps at SS, not met on lanes 1 to 3 (+44.8, +43.1, +42.8 ps; lane 0 -15.7 to +22.2 ps); -10.0 to +27.5 ps at FF, met. Sign-off's output setup -5.8 ps on 3 pins. r14: -19.2 to +37.6 ps at SS | r19, 8b06d3e + ECO stage 421eb7a; r14, 6b995aa |
-| four forwarded clocks | within 150 ps | frozen RTL, final layout: 17.2 ps at SS, 15.3 ps at FF | r19, 8b06d3e + ECO stage 421eb7a |
-| routing | no overflow, no violation | frozen RTL: global route 0 overflow (24.64% used); detailed route and the repair round's route 0 violations, 638,400 um, 1,153,741 vias | r19, 8b06d3e + ECO stage 421eb7a |
+| `core_clk` insertion | at most 350 ps | frozen RTL, final layout: 336.4 ps at SS (mean 294.7), 233.6 ps at FF, register file pins 280.9 to 323.5 ps at SS, met; the tree stage's estimate was 364.7 ps. r14: 347.2 ps | r20, 13707a7 + ECO stage eeba24e; r14, 6b995aa |
+| `core_clk` skew | at most 80 ps | frozen RTL, final layout: 73.7 ps at SS, 69.4 ps at FF, met; r14: 82.1 ps at SS | r20, 13707a7 + ECO stage eeba24e; r14, 6b995aa |
+| `lane_clk` insertion | at most 350 ps | frozen RTL, final layout: 187.9 ps at SS, 124.8 ps at FF | r20, 13707a7 + ECO stage eeba24e |
+| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, final layout: -17.6 to +36.0 ps at SS, -9.3 to +27.1 ps at FF, all four lanes, met (4.0 ps of margin at SS on lane 1); sign-off's output setup +3.0 ps at SS. r19: up to +50.9 ps at SS | r20, 13707a7 + ECO stage eeba24e; r19 |
+| four forwarded clocks | within 150 ps | frozen RTL, final layout: 29.5 ps at SS | r20, 13707a7 + ECO stage eeba24e |
+| routing | no overflow, no violation | frozen RTL: global route 0 overflow; detailed route and the repair round's route 0 violations, 638,612 um, 1,154,775 vias | r20, 13707a7 + ECO stage eeba24e |
 | lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, d8c885f |
 | groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, d8c885f |
 | testbench on the RTL | all runs pass | 12 of 12 pass | bench, d8c885f |
 | RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches (in CI) | coverage, ee0060d |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, ee0060d |
-| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 109,787 on the final layout (120,595 on r14's) | d8c885f; r19, 8b06d3e + ECO stage 421eb7a |
+| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 109,838 on the final layout (120,595 on r14's) | d8c885f; r20, 13707a7 + ECO stage eeba24e |
 | outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; the final die equals it (`make check-outline`) and sign-off's goals pass | d8c885f; r19, 8b06d3e + ECO stage 421eb7a |
 | SLVT share | at most 28% of cells | 5.65% of 109,787 cells on the final layout (`make check-slvt`) | r19, 8b06d3e + ECO stage 421eb7a |
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
 | scan shift through every chain | every chain shifts | all ten chains (17,757 flops) shift on the final netlist, and match the chain file (`make scan-chains`) | r19, 8b06d3e + ECO stage 421eb7a |
-| static IR drop | 3% per rail | 0.95% (6.7 mV), fed at the M9 straps | r19, 8b06d3e + ECO stage 421eb7a |
+| static IR drop | 3% per rail | 0.95% (6.7 mV), fed at the M9 straps | r20, 13707a7 + ECO stage eeba24e |
 | idle to full-load standard-cell power | at most 15% | 14.60% at TT (runs/release_idle_power.rst); 14.58% before the ECO stage again | r19, 8b06d3e + ECO stage 421eb7a |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack fails on the lane pins (output setup -5.8 ps at SS on 3 of 116), the 27 other checks pass | r19, 8b06d3e + ECO stage 421eb7a |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (r19: FAIL on the lane pins) | r20, 13707a7 + ECO stage eeba24e |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
@@ -127,25 +125,21 @@ macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 
 ## Open items
 
-`signoff/pending` is set for the release run r20 (13707a7), which is
-expected to meet the lane windows: it lists only the planned size. r19's
-misses, which r20 is to clear, are the first item below. The main items:
+`signoff/pending` lists only the planned size, which sign-off does not
+judge. The main items:
 
-- Lane windows (r19): the late data of lanes 1 to 3 reaches the pins up to
-  4.8 ps after the +40 ps window at SS (sign-off's output setup -5.8 ps on
-  3 pins). Three attempts so far: r14 met the window with 2.4 ps to spare
-  only because the tree stage's setup repair, then still timing the lane
-  pins, had put every pin buffer in SLVT and buffered each output flop's
-  scan hop; with the lane pins set aside there (they mix the corners in a
-  two-corner session) neither happened, and r19's clean run missed by
-  11.9 ps. The ECO stage now sets the pin path cells to SLVT and dont_touch
-  (421eb7a, 6.1 ps back). The rest comes from the output flops' QN, which
-  also drive scan hops leaving their cluster (6.4 fF against 1.6 fF); the
-  tree stage now puts a buffer beside each flop on that branch (13707a7),
-  which run r20 routes from a clean checkout. The window is still centred
-  late at SS (lane 0 -15.7 to +22.2 ps, lanes 1 to 3 about -15 to +44 ps),
-  so the margin stays thin until the flow can time the lane pins one
-  corner at a time.
+- Release: r20 signed off only after a continuation from its ECO stage
+  (eeba24e ties the supply pins that `global_connect` left open on the
+  new dont_touch buffers). One uninterrupted `make signoff` from a clean
+  checkout of eeba24e or later is still to be run and recorded, and the
+  release views, per-lane skew and idle power excerpts are to be built from
+  it; the committed excerpts and picture are of r19.
+- Lane windows: met in r20 (-17.6 to +36.0 ps at SS, -9.3 to +27.1 ps at
+  FF) after three changes: the pin path cells in SLVT (421eb7a), a buffer
+  beside each output flop on its scan branch (13707a7), which took lanes 2
+  and 3 about 21 ps earlier, and the supply tie (eeba24e). Lane 1 keeps 4.0
+  ps at SS (sign-off's output setup +3.0 ps): the window stays centred late
+  at SS, and no stage of the flow times the lane pins one corner at a time.
 - `make signoff` from a clean checkout took 2 h 53 min on 8 threads (r19),
   within the 5 hours the closure asks for: the route stage ran one repair
   round and found nothing in its second, and the ECO stage only checked.
