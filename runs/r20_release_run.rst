@@ -110,3 +110,25 @@ The own clock check at SS:
 Lanes 2 and 3 came down by about 21 ps of late data against r19 (+43.1 and
 +42.8 ps to +22.1 and +22.5 ps); lane 1's worst, now its hs_req, by 8.8 ps,
 which leaves it 4.0 ps under the window's edge.
+
+The own checks at FF and the rest, on the same layout (``make signoff``
+ended with exit 0 at 17:52:41 UTC):
+
+::
+
+   clocks fast func: core_clk insertion       min 164.2 mean 193.1 max 233.6 ps over 17491 register clock pins, limit 350 ps  PASS
+   clocks fast func: core_clk skew            69.4 ps global, max minus min late arrival over all 17491 register clock pins, limit 80 ps  PASS
+   clocks fast func: lane 1 window            min -3.5 max +27.1 ps over 17 outputs, common path credit 12.5 to 15.2 ps, limit +/-40 ps  PASS
+   clocks fast func: lane 3 window            min -9.3 max +15.0 ps over 17 outputs, common path credit 10.6 to 14.1 ps, limit +/-40 ps  PASS
+   idle to workload ratio 14.61% (limit 15%)
+   IDLE POWER PASS
+   check_scan: passed, 17757 scan flops on 10 chains, as the chain file gives them
+   SCAN-SHIFT PASS
+   RESET-X PASS
+   slvt check: 6198 of 109838 cells SLVT, 5.64%, limit 28%
+   OUTLINE PASS
+
+``make check-outline``, ``make release-excerpts`` and ``make picture
+PICTURE_STAGE=6_final`` then wrote ``runs/release_*.rst`` and
+``runs/6_final.png`` from this layout. Not done on it yet: the hand-off
+views (``make views``), and an uninterrupted clean run of eeba24e.

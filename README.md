@@ -10,21 +10,21 @@ D-PHY lanes at 187.5 MHz. Software sets the picture and slice geometry over
 APB. It is one flat hard block in ASAP7, with 15 SRAMs, four clocks and two
 modes (`func` and scan `shift`).
 
-![routed layout, run r19](runs/6_final.png)
+![routed layout, run r20](runs/6_final.png)
 
-The picture is the final layout of the frozen RTL from run r19: three
+The picture is the final layout of the frozen RTL from run r20: three
 slice bands, slice 0 at the north, each with its four balance FIFOs as two
 facing pairs and its chunk buffer at the east end, the encoder pins on the
-west edge and the PHY lanes on the east edge. Run r20's layout has the same
-placement.
+west edge and the PHY lanes on the east edge.
 
 **Status: SIGNOFF PASS on run r20.** The RTL is frozen at commit d8c885f
 (see RTL freeze below). Run r20 is `make signoff` from a clean checkout of
 13707a7 (2026-12-26, 8 threads), whose sign-off found 136 supply pins of
 new buffers on no net; the ECO stage ties them since eeba24e, and the same
 build, continued from its ECO stage at eeba24e, ended `SIGNOFF PASS
-whanganui_ssm: 28 passed`. The own checks' figures of that layout are in
-the table below and in runs/r20_release_run.rst. It is not one
+whanganui_ssm: 28 passed`, and every own check passed (`make signoff`
+exit 0, 17:52:41 UTC). Their figures are in the table below and in
+runs/r20_release_run.rst. It is not one
 uninterrupted clean run: the clean run that needs no continuation is
 still to be made from eeba24e or later, and the release views are not yet
 built from r20. See Open items.
@@ -48,12 +48,12 @@ built from r20. See Open items.
 | RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches (in CI) | coverage, ee0060d |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, ee0060d |
 | planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 109,838 on the final layout (120,595 on r14's) | d8c885f; r20, 13707a7 + ECO stage eeba24e |
-| outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; the final die equals it (`make check-outline`) and sign-off's goals pass | d8c885f; r19, 8b06d3e + ECO stage 421eb7a |
-| SLVT share | at most 28% of cells | 5.65% of 109,787 cells on the final layout (`make check-slvt`) | r19, 8b06d3e + ECO stage 421eb7a |
+| outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; the final die equals it (`make check-outline`, runs/release_outline.rst) and sign-off's goals pass | d8c885f; r20, 13707a7 + ECO stage eeba24e |
+| SLVT share | at most 28% of cells | 5.64% of 109,838 cells on the final layout (`make check-slvt`) | r20, 13707a7 + ECO stage eeba24e |
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
-| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) shift on the final netlist, and match the chain file (`make scan-chains`) | r19, 8b06d3e + ECO stage 421eb7a |
+| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) shift on the final netlist, and match the chain file (`make scan-chains`) | r20, 13707a7 + ECO stage eeba24e |
 | static IR drop | 3% per rail | 0.95% (6.7 mV), fed at the M9 straps | r20, 13707a7 + ECO stage eeba24e |
-| idle to full-load standard-cell power | at most 15% | 14.60% at TT (runs/release_idle_power.rst); 14.58% before the ECO stage again | r19, 8b06d3e + ECO stage 421eb7a |
+| idle to full-load standard-cell power | at most 15% | 14.61% at TT (runs/release_idle_power.rst) | r20, 13707a7 + ECO stage eeba24e |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (r19: FAIL on the lane pins) | r20, 13707a7 + ECO stage eeba24e |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
@@ -132,8 +132,8 @@ judge. The main items:
   (eeba24e ties the supply pins that `global_connect` left open on the
   new dont_touch buffers). One uninterrupted `make signoff` from a clean
   checkout of eeba24e or later is still to be run and recorded, and the
-  release views, per-lane skew and idle power excerpts are to be built from
-  it; the committed excerpts and picture are of r19.
+  release views are to be built from it; the committed excerpts
+  (release_*.rst) and picture are of r20, the views excerpt of r19.
 - Lane windows: met in r20 (-17.6 to +36.0 ps at SS, -9.3 to +27.1 ps at
   FF) after three changes: the pin path cells in SLVT (421eb7a), a buffer
   beside each output flop on its scan branch (13707a7), which took lanes 2
