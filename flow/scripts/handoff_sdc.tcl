@@ -11,9 +11,89 @@ read_db $::env(VIEW_DB)
 # parasitics before the constraints, as sign-off reads them, since the port
 # budgets count from clock arrivals on the extracted wires
 read_spef $::env(VIEW_SPEF)
+
+# clock gates held open by a case analysis
+# OpenSTA passes no rising edge through the kit's clock gate (ICG) whose
+# enable or test enable is held at 1, and leaves every register behind it
+# without a clock, where the project's sign-off times them. A port held at 1
+# whose buffers reach a clock gate's enable is therefore held at the other
+# pins that it reaches instead, the scan flops' scan enables, both in this
+# session (so that the reference registers below see every clock) and in the
+# hand-off copy. The clock gates' enables are then left free, as in func. A
+# port that reaches a clock gate's enable and any pin but a scan enable stops
+# the generator.
+proc port_loads {bterm} {
+  set loads {}
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} { lappend nets [$out getNet] }
+        }
+      } else {
+        lappend loads [list $master [[$iterm getMTerm] getName] [$inst getName]]
+      }
+    }
+  }
+  return $loads
+}
+set scan_enable_query {get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"}
+set scan_enables [eval $scan_enable_query]
+set gate_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set gates 0
+  set on_scan_enables 0
+  set strangers {}
+  foreach load [port_loads $bterm] {
+    lassign $load master pin inst
+    if {[string match ICG* $master] && $pin in {ENA SE}} {
+      incr gates
+    } elseif {[string match SDFH* $master] && $pin eq "SE"} {
+      incr on_scan_enables
+    } else {
+      lappend strangers "$inst/$pin ($master)"
+    }
+  }
+  if {!$gates} continue
+  if {[llength $strangers] || $on_scan_enables != [llength $scan_enables]} {
+    error "handoff_sdc: [$bterm getName] reaches $gates clock gates' enables, $on_scan_enables of the [llength $scan_enables] scan enables and [llength $strangers] other pins ([lrange $strangers 0 2])"
+  }
+  dict set gate_ports [$bterm getName] $gates
+}
+
+rename set_case_analysis project_set_case_analysis
+proc set_case_analysis {value objects} {
+  if {$value ne "1"} {
+    return [project_set_case_analysis $value $objects]
+  }
+  set kept {}
+  set moved 0
+  foreach object $objects {
+    if {[dict exists $::gate_ports [get_full_name $object]]} { incr moved } else { lappend kept $object }
+  }
+  if {!$moved} {
+    return [project_set_case_analysis $value $objects]
+  }
+  if {[llength $kept]} { project_set_case_analysis $value $kept }
+  project_set_case_analysis $value $::scan_enables
+}
 set ::clock_tree_built 1
 read_sdc $project_sdc
 set_propagated_clock [all_clocks]
+rename set_case_analysis {}
+rename project_set_case_analysis set_case_analysis
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin arrival_max_rise] in {INF -INF}} { incr unclocked }
+}
+puts "handoff_sdc: [dict size $gate_ports] ports reach clock gates' enables ([dict keys $gate_ports]), $unclocked register clock pins without a rising clock edge"
 
 # worst slacks of the project constraints, for the check of the hand-off copy
 proc worst_slack {args} {
@@ -151,9 +231,39 @@ proc record_command {line name words} {
   follow_source $line
   if {$name in {set_input_delay set_output_delay} && [lsearch -glob $words @reference:*] >= 0} {
     write_budget $name $words
+  } elseif {$name eq "set_case_analysis" && [write_case $words]} {
+    return
   } else {
     emit [join [lmap word [concat $name $words] {render_word $word}] { }]
   }
+}
+
+# a case analysis at 1 on a port that reaches clock gates' enables, written
+# as the session took it (above)
+proc write_case {words} {
+  global objects gate_ports scan_enable_query
+  if {[llength $words] != 2 || [lindex $words 0] ne "1" || ![dict exists $objects [lindex $words 1]]} {
+    return 0
+  }
+  set text [dict get $objects [lindex $words 1]]
+  if {![regexp {^\[get_ports (.*)\]$} $text]} { return 0 }
+  set kept {}
+  set moved {}
+  foreach port [uplevel #0 [list subst $text]] {
+    set name [get_full_name $port]
+    if {[dict exists $gate_ports $name]} { lappend moved $name } else { lappend kept $name }
+  }
+  if {![llength $moved]} { return 0 }
+  if {[llength $kept]} {
+    emit "set_case_analysis 1 \[get_ports [render_word [join $kept]]\]"
+  }
+  foreach name $moved {
+    emit "# $name reaches [dict get $gate_ports $name] clock gates' enables and the scan flops' scan"
+    emit "# enables; it is held at the scan enables alone, since OpenSTA passes no"
+    emit "# rising edge through a clock gate whose test enable is held at 1"
+  }
+  emit "set_case_analysis 1 \[$scan_enable_query\]"
+  return 1
 }
 
 # a port delay against a reference register becomes a delay against the

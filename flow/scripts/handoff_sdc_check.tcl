@@ -28,6 +28,19 @@ foreach line [split $messages \n] {
   }
 }
 
+# every register's clock pin has a rising clock edge: one without is left
+# untimed by OpenSTA, which a slack comparison can't show. the pin's clocks
+# can't tell, since they are named even where a clock gate stops the edge.
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin arrival_max_rise] in {INF -INF}} { lappend unclocked [get_full_name $pin] }
+}
+puts "register clock pins without a rising clock edge: [llength $unclocked]"
+if {[llength $unclocked]} {
+  puts "handoff_sdc_check: $name: [llength $unclocked] register clock pins have no rising clock edge, as [lrange $unclocked 0 1]"
+  set failed 1
+}
+
 proc worst_slack {args} {
   set worst ""
   foreach path [find_timing_paths {*}$args -group_path_count 1] {

@@ -109,7 +109,8 @@ def main():
         "--------------------",
         "",
         "Each file was read by OpenSTA with the hand-off netlist and SPEF, and its worst slacks were "
-        "compared with those of the project constraints in an OpenROAD session on the same layout (ps).",
+        "compared with those of the project constraints in an OpenROAD session on the same layout (ps), "
+        "and every register clock pin was required to have a rising clock edge in OpenSTA.",
         "",
     ]
     rows = []
@@ -119,19 +120,24 @@ def main():
             sys.exit(f"views_excerpt: no check of the {mode} constraints at the {corner} corner ({log})")
         figures = {}
         verdict = None
+        unclocked = None
         with open(log) as lines:
             for line in lines:
                 match = re.match(r"(setup|hold)\s+(\S+)\s+(\S+)\s+(same|DIFFERS)$", line.strip())
                 if match:
                     figures[match.group(1)] = match.groups()[1:]
+                match = re.match(r"register clock pins without a rising clock edge: (\d+)$", line.strip())
+                if match:
+                    unclocked = match.group(1)
                 if line.startswith("HANDOFF SDC "):
                     verdict = line.split()[2]
-        if verdict is None or len(figures) != 2:
+        if verdict is None or unclocked is None or len(figures) != 2:
             sys.exit(f"views_excerpt: {log} has no result")
         rows.append([f"``{CELL}_{mode}_{corner}.sdc``",
                      f"{figures['setup'][0]} / {figures['setup'][1]}",
-                     f"{figures['hold'][0]} / {figures['hold'][1]}", verdict])
-    text += list_table(["file", "worst setup, project / hand-off", "worst hold, project / hand-off", "check"], rows)
+                     f"{figures['hold'][0]} / {figures['hold'][1]}", unclocked, verdict])
+    text += list_table(["file", "worst setup, project / hand-off", "worst hold, project / hand-off",
+                        "register clock pins without a rising edge", "check"], rows)
 
     text += ["The port delays count from these registers' clock arrivals (ps):", ""]
     rows = []
