@@ -10,51 +10,53 @@ D-PHY lanes at 187.5 MHz. Software sets the picture and slice geometry over
 APB. It is one flat hard block in ASAP7, with 15 SRAMs, four clocks and two
 modes (`func` and scan `shift`).
 
-![routed layout, run r20](runs/6_final.png)
+![routed layout, run r21](runs/6_final.png)
 
-The picture is the final layout of the frozen RTL from run r20: three
+The picture is the final layout of the frozen RTL from run r21: three
 slice bands, slice 0 at the north, each with its four balance FIFOs as two
 facing pairs and its chunk buffer at the east end, the encoder pins on the
 west edge and the PHY lanes on the east edge.
 
-**Status: SIGNOFF PASS on run r20.** The RTL is frozen at commit d8c885f
-(see RTL freeze below). Run r20 is `make signoff` from a clean checkout of
-13707a7 (2026-12-26, 8 threads), whose sign-off found 136 supply pins of
-new buffers on no net; the ECO stage ties them since eeba24e, and the same
-build, continued from its ECO stage at eeba24e, ended `SIGNOFF PASS
-whanganui_ssm: 28 passed`, and every own check passed (`make signoff`
-exit 0, 17:52:41 UTC). Their figures are in the table below and in
-runs/r20_release_run.rst. It is not one
-uninterrupted clean run: the clean run that needs no continuation is
-still to be made from eeba24e or later, and the release views are not yet
-built from r20. See Open items.
+**Status: SIGNOFF PASS on run r21; release 1.0.** The RTL is frozen at
+commit d8c885f (see RTL freeze below). Run r21 is one uninterrupted `make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of 6cb450c
+with an empty build folder (2026-12-26, 2 h 53 min 52 s on 8 threads): it
+ended `SIGNOFF PASS whanganui_ssm: 28 passed`, every own check passed and
+`make signoff` exited 0. Every layout figure in the table below, the
+release excerpts, the picture, the east-edge pin table of the integration
+notes and the hand-off views come from r21 (runs/r21_release_run.rst).
+Release 1.0 is the tag `v1.0`, on the commit that records r21; from 6cb450c
+to it, only records, documents and the hand-off views' constraint writer,
+its check and excerpt changed, none of them an input of a flow stage or of
+sign-off. Nothing is signed off beyond what `signoff run` judged; the open
+items are listed below.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS | 1.176 ns | frozen RTL, final layout: +27.1 ps worst register setup at SS (a balance FIFO read pointer to a gate copy's enable), met | r20, 13707a7 + ECO stage eeba24e |
-| hold at SS and FF | no negative slack | frozen RTL, final layout: +14.5 ps at SS, +0.26 ps at FF (sign-off), met | r20, 13707a7 + ECO stage eeba24e |
+| `core_clk` setup at SS | 1.176 ns | frozen RTL, final layout: +27.1 ps worst register setup at SS (a balance FIFO read pointer to a gate copy's enable), met | r21, 6cb450c |
+| hold at SS and FF | no negative slack | frozen RTL, final layout: +13.5 ps at SS, +0.26 ps at FF (sign-off, `func` and `shift`), met | r21, 6cb450c |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
-| `core_clk` insertion | at most 350 ps | frozen RTL, final layout: 336.4 ps at SS (mean 294.7), 233.6 ps at FF, register file pins 280.9 to 323.5 ps at SS, met; the tree stage's estimate was 364.7 ps. r14: 347.2 ps | r20, 13707a7 + ECO stage eeba24e; r14, 6b995aa |
-| `core_clk` skew | at most 80 ps | frozen RTL, final layout: 73.7 ps at SS, 69.4 ps at FF, met; r14: 82.1 ps at SS | r20, 13707a7 + ECO stage eeba24e; r14, 6b995aa |
-| `lane_clk` insertion | at most 350 ps | frozen RTL, final layout: 187.9 ps at SS, 124.8 ps at FF | r20, 13707a7 + ECO stage eeba24e |
-| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, final layout: -17.6 to +36.0 ps at SS, -9.3 to +27.1 ps at FF, all four lanes, met (4.0 ps of margin at SS on lane 1); sign-off's output setup +3.0 ps at SS. r19: up to +50.9 ps at SS | r20, 13707a7 + ECO stage eeba24e; r19 |
-| four forwarded clocks | within 150 ps | frozen RTL, final layout: 29.5 ps at SS | r20, 13707a7 + ECO stage eeba24e |
-| routing | no overflow, no violation | frozen RTL: global route 0 overflow; detailed route and the repair round's route 0 violations, 638,612 um, 1,154,775 vias | r20, 13707a7 + ECO stage eeba24e |
+| `core_clk` insertion | at most 350 ps | frozen RTL, final layout: 335.2 ps at SS (mean 293.4), 232.5 ps at FF, register file pins 279.7 to 322.3 ps at SS, met; the tree stage's estimate was 364.7 ps. r14: 347.2 ps | r21, 6cb450c; r14, 6b995aa |
+| `core_clk` skew | at most 80 ps | frozen RTL, final layout: 73.7 ps at SS, 67.7 ps at FF, met; r14: 82.1 ps at SS | r21, 6cb450c; r14, 6b995aa |
+| `lane_clk` insertion | at most 350 ps | frozen RTL, final layout: 187.9 ps at SS, 124.8 ps at FF | r21, 6cb450c |
+| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, final layout: -17.6 to +36.0 ps at SS, -9.3 to +27.1 ps at FF, all four lanes, met (4.0 ps of margin at SS on lane 1); sign-off's output setup +3.0 ps at SS. r19: up to +50.9 ps at SS | r21, 6cb450c; r19 |
+| four forwarded clocks | within 150 ps | frozen RTL, final layout: 29.5 ps at SS | r21, 6cb450c |
+| routing | no overflow, no violation | frozen RTL: global route 0 overflow; detailed route and the repair round's route 0 violations, 638,612 um, 1,154,779 vias | r21, 6cb450c |
 | lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, d8c885f |
 | groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, d8c885f |
 | testbench on the RTL | all runs pass | 12 of 12 pass | bench, d8c885f |
 | RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches (in CI) | coverage, ee0060d |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, ee0060d |
-| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 109,838 on the final layout (120,595 on r14's) | d8c885f; r20, 13707a7 + ECO stage eeba24e |
-| outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; the final die equals it (`make check-outline`, runs/release_outline.rst) and sign-off's goals pass | d8c885f; r20, 13707a7 + ECO stage eeba24e |
-| SLVT share | at most 28% of cells | 5.64% of 109,838 cells on the final layout (`make check-slvt`) | r20, 13707a7 + ECO stage eeba24e |
+| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 109,838 on the final layout (120,595 on r14's) | d8c885f; r21, 6cb450c |
+| outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; the final die equals it (`make check-outline`, runs/release_outline.rst) and sign-off's goals pass | d8c885f; r21, 6cb450c |
+| SLVT share | at most 28% of cells | 5.64% of 109,838 cells on the final layout (`make check-slvt`) | r21, 6cb450c |
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
-| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) shift on the final netlist, and match the chain file (`make scan-chains`) | r20, 13707a7 + ECO stage eeba24e |
-| static IR drop | 3% per rail | 0.95% (6.7 mV), fed at the M9 straps | r20, 13707a7 + ECO stage eeba24e |
-| idle to full-load standard-cell power | at most 15% | 14.61% at TT (runs/release_idle_power.rst) | r20, 13707a7 + ECO stage eeba24e |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (r19: FAIL on the lane pins) | r20, 13707a7 + ECO stage eeba24e |
+| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) shift on the final netlist, and match the chain file (`make scan-chains`) | r21, 6cb450c |
+| static IR drop | 3% per rail | 0.95% (6.7 mV), fed at the M9 straps | r21, 6cb450c |
+| idle to full-load standard-cell power | at most 15% | 14.61% at TT (runs/release_idle_power.rst) | r21, 6cb450c |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from one uninterrupted `make signoff` of a clean checkout (r20 passed after a continuation; r19: FAIL on the lane pins) | r21, 6cb450c |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
@@ -126,47 +128,39 @@ macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 ## Open items
 
 `signoff/pending` lists only the planned size, which sign-off does not
-judge. The main items:
+judge. Nothing is waived. What remains open or thin at release 1.0:
 
-- Release: r20 signed off only after a continuation from its ECO stage
-  (eeba24e ties the supply pins that `global_connect` left open on the
-  new dont_touch buffers). One uninterrupted `make signoff` from a clean
-  checkout of eeba24e or later is still to be run and recorded, and the
-  release views are to be built from it; the committed excerpts
-  (release_*.rst) and picture are of r20, the views excerpt of r19.
-- Lane windows: met in r20 (-17.6 to +36.0 ps at SS, -9.3 to +27.1 ps at
-  FF) after three changes: the pin path cells in SLVT (421eb7a), a buffer
-  beside each output flop on its scan branch (13707a7), which took lanes 2
-  and 3 about 21 ps earlier, and the supply tie (eeba24e). Lane 1 keeps 4.0
-  ps at SS (sign-off's output setup +3.0 ps): the window stays centred late
-  at SS, and no stage of the flow times the lane pins one corner at a time.
-- `make signoff` from a clean checkout took 2 h 53 min on 8 threads (r19),
-  within the 5 hours the closure asks for: the route stage ran one repair
-  round and found nothing in its second, and the ECO stage only checked.
-- Hold cells (r19): 7,764 resizer hold buffers at the tree stage, 960
-  endpoints mended with chains at global route and 688 in the route
-  stage's first round, against 11,844, 2,025 and 1,564 in r14; 109,787
-  cells on the final layout (120,595 in r14).
-- Thin margins: the idle ratio is 14.60% against 15% and the hold slack at
-  FF +0.46 ps, both met.
+- Lane windows: met in r21 (-17.6 to +36.0 ps at SS, -9.3 to +27.1 ps at
+  FF, runs/release_lane_skew.rst) by fixed cells: the pin path cells in
+  SLVT and dont_touch (421eb7a) and a buffer beside each output flop on its
+  scan branch (13707a7). Lane 1 keeps 4.0 ps at SS (sign-off's output setup
+  +3.0 ps): the window stays centred late at SS, and no stage of the flow
+  times the lane pins one corner at a time, so their margin rests on those
+  cells, not on repair.
+- Thin margins: the idle ratio is 14.61% against 15% and the hold slack at
+  FF +0.26 ps (r21), both met.
+- `make signoff` from a clean checkout took 2 h 53 min 52 s on 8 threads
+  (r21), within the 5 hours set for a clean build; the route stage's first
+  repair round rerouted 1,514 nets and its second found nothing, and the
+  ECO stage only checked. The detailed router's result is not bit-equal
+  between runs at the same thread count: r20 and r21 differ by up to 1.7 ps
+  in clock arrivals and 1.0 ps in hold (runs/r21_release_run.rst).
+- Hold cells (r21): 7,722 resizer hold buffers at the tree stage, 953
+  endpoints mended with chains at global route and 719 in the route stage's
+  first round, against 11,844, 2,025 and 1,564 in r14; 109,838 cells on
+  the final layout (120,595 in r14).
 - The tree stage's estimate stays at 364.7 ps, about 35 ps over the
-  specification's 330 ps aim; the routed tree came 28 ps under it (336.3
-  ps), and the skew passes (72.5 ps at SS). A 20 ps latency padding window
-  (r18) lowers the estimate's spread to 65.5 ps at the cost of 500 padding
-  cells; not adopted.
+  specification's 330 ps aim; the routed tree came 30 ps under it (335.2
+  ps at SS), and the skew passes (73.7 ps at SS). A 20 ps latency padding
+  window (r18) lowers the estimate's spread to 65.5 ps at the cost of 500
+  padding cells; not adopted.
 - The synthesized size is 1.7 times the plan's estimate (run r01).
-- Hand-off views: `make views` builds GDS, netlist, SPEF, an abstract LEF,
-  Liberty models at SS and FF and stand-alone constraints for both modes at
-  each corner, with their checks; the committed excerpt is of r19's final
-  layout (runs/views_excerpt.rst); the release views are to come from a
-  passing run. The Liberty models are estimates, as the
-  register files have a typical view only. On r12's layout the hand-off
-  constraints read hold +26.3 ps (SS) and +6.1 ps (FF) in `shift`, while
-  sign-off reads the same hold paths in `shift` as in `func` (r19: +10.5
-  ps at SS, +0.46 ps at FF). Cause, found on r19's views: the `shift`
-  constraints hold `test_mode` at 1 and with it every clock gate's test
-  enable, and OpenSTA then passes no rising edge through the kit's clock
-  gate, so 17,537 of 17,778 register clock pins have no clock there (none
-  in `func`). Sign-off times them; the hand-off `shift` constraints do not
-  yet serve an SoC that times shift in OpenSTA (integration notes, "Scan
-  shift at the top").
+- Hand-off views (runs/views_excerpt.rst, from r21): the Liberty models are
+  estimates, as the register files have a typical view only. The hand-off
+  `shift` constraints hold `scan_en` at the scan flops' scan enables, not
+  at its port, since OpenSTA passes no rising edge through the kit's clock
+  gate whose test enable is held at 1 (with the port held, 17,537 of
+  17,778 register clock pins had no clock edge in OpenSTA); on r21 they
+  read the same `shift` hold as sign-off (+13.451 ps at SS, +0.263 ps at
+  FF). An SoC timer that reads a case analysis at a port differently from
+  OpenSTA has not been tried (integration notes, "Scan shift at the top").
