@@ -144,7 +144,10 @@ equals the outline fixed at RTL freeze), ``make release-excerpts
 RELEASE_RUN="r21, ..."`` (``runs/release_lane_skew.rst``,
 ``runs/release_idle_power.rst``, ``runs/release_outline.rst``) and ``make
 picture PICTURE_STAGE=6_final`` (``runs/6_final.png``, byte-equal to
-r20's). The clone was then pulled to ac81d79, which changed only the
+r20's). ``runs/release_paths.rst``, sign-off's worst setup and hold paths
+of ``func`` at SS and FF, was written later from the same build by
+``flow/scripts/release_excerpts.py`` after it was extended to read sign-off's
+timing reports; its three other files came out byte-equal. The clone was then pulled to ac81d79, which changed only the
 hand-off constraint writer, its check and the views excerpt (no stage's
 inputs), and ``make view-files VIEW_SOURCE="the final layout of r21
 (6cb450c)"`` built the hand-off views and passed every view check:

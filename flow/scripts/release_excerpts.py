@@ -2,9 +2,10 @@
 """Short excerpts of the release reports for runs/.
 
 Reads the logs that make check-clocks, make idle-power and make check-outline
-wrote under the build folder and writes three reStructuredText files:
-the per-lane skew report, the idle-to-full-load power report and the outline
-check. Every file says that it is generated, by what and from which run.
+wrote under the build folder, and sign-off's timing reports, and writes four
+reStructuredText files: the per-lane skew report, the idle-to-full-load power
+report, the outline check and the worst setup and hold paths of func at SS
+and FF. Every file says that it is generated, by what and from which run.
 A missing log, a missing line or a line that does not parse is an error, and
 no file is written then.
 """
@@ -166,6 +167,61 @@ def outline(build, run):
     return out
 
 
+SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)\s*$")
+
+
+def picoseconds(slack):
+    """ps at the report's own resolution (0.1 ps)"""
+    return f"{slack * 1000:+.1f} ps"
+
+
+def worst_paths(build, run):
+    """The worst setup and hold path of func at SS and FF, from sign-off's own timing reports."""
+    out = None
+    sources, sections = [], []
+    for corner in ("SS", "FF"):
+        for kind in ("setup", "hold"):
+            report = build / "signoff" / "full" / "timing" / "func" / corner / f"{kind}.rpt"
+            lines = read(report)
+            sources.append(str(report))
+            paths, current = [], None
+            for line in lines:
+                if line.startswith("Startpoint: "):
+                    if current is not None:
+                        raise ExcerptError(f"{report}: a path without a slack line before '{line}'")
+                    current = [line]
+                elif current is not None:
+                    current.append(line)
+                    match = SLACK.match(line)
+                    if match:
+                        paths.append((float(match.group(1)), current))
+                        current = None
+                    elif "slack" in line:
+                        raise ExcerptError(f"{report}: unparsed slack line '{line.strip()}'")
+            if current is not None:
+                raise ExcerptError(f"{report}: the last path has no slack line")
+            if not paths:
+                raise ExcerptError(f"{report}: no path")
+            worst = min(paths, key=lambda item: item[0])
+            registers = [item for item in paths
+                         if not any(line.startswith("Endpoint: ") and "(output port" in line for line in item[1][:3])]
+            shown_paths = [("the path of least slack", worst)]
+            if registers:
+                to_register = min(registers, key=lambda item: item[0])
+                if to_register is not worst:
+                    shown_paths.append(("the path of least slack that ends at a register", to_register))
+            title = f"{kind.capitalize()} at {corner}: {picoseconds(worst[0])}"
+            sections += [title, "-" * len(title), ""]
+            for words, (slack, path) in shown_paths:
+                sections += [f"{words[0].upper()}{words[1:]} among the {len(paths)} paths of the report "
+                             f"({picoseconds(slack)}):", "", "::", ""]
+                sections += ["   " + line.rstrip() for line in path] + [""]
+    out = header("Worst setup and hold paths of func", run, sources)
+    out += ["The worst setup and the worst hold path of ``func`` at SS and at FF, as the project's",
+            "sign-off reported them on the final layout (times in ns, capacitances in fF).", ""]
+    return out + sections
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build", type=pathlib.Path)
@@ -178,7 +234,8 @@ def main():
     try:
         files = {f"{args.prefix}_lane_skew.rst": lane_skew(args.build, args.run),
                  f"{args.prefix}_idle_power.rst": idle_power(args.build, args.run),
-                 f"{args.prefix}_outline.rst": outline(args.build, args.run)}
+                 f"{args.prefix}_outline.rst": outline(args.build, args.run),
+                 f"{args.prefix}_paths.rst": worst_paths(args.build, args.run)}
     except ExcerptError as error:
         print(f"release_excerpts: {error}", file=sys.stderr)
         return 1

@@ -82,7 +82,7 @@ KLayout, and Python 3. The Murphi models need rumur (Debian package `rumur`).
 | `make hold-shift` | hold slack shift per endpoint from the tree stage's and the global routes' estimates to the routed extraction, on the build in `HOLD_SHIFT_RESULTS` |
 | `make views` | the hand-off views in `build/views`: GDS, netlist, SPEF, abstract LEF, a Liberty timing model for each corner, the constraints of both modes for each corner written out so that they need no sign-off procedure, and their checks (see the integration notes) |
 | `make check-outline` | the final die against the outline fixed at RTL freeze, to the database unit |
-| `make release-excerpts` | short excerpts in runs/ of the per-lane skew, the idle to full-load power and the outline check, from their logs in build/ |
+| `make release-excerpts` | short excerpts in runs/ of the per-lane skew, the idle to full-load power, the outline check and sign-off's worst setup and hold paths of `func` at SS and FF, from their logs and reports in build/ |
 | `make pin-table` | the east-edge pin table of the integration notes, from the final layout, checked against the order file |
 | `make views-excerpt` | `runs/views_excerpt.rst` from the last views built |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE`), written to `runs/` |
