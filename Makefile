@@ -134,6 +134,8 @@ view-files:
 	$(ORFS) vars
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/whanganui_ssm.gds
 	cp $(VIEW_RESULTS)/6_final.v $(VIEW_DIR)/whanganui_ssm.v
+	$(SCAN_SETTINGS) $(PYTHON) flow/scripts/chain_view.py --chains $(VIEW_RESULTS)/scan_chains.txt \
+	  --source "$(VIEW_SOURCE)" --output $(VIEW_DIR)/whanganui_ssm_scan_chains.txt
 	cp $(VIEW_SPEF) $(VIEW_DIR)/whanganui_ssm.spef
 	for corner in slow fast; do \
 	  $(VIEW_ENV) CONSTRAINTS_DIR=$(CURDIR)/constraints VIEW_CORNER=$$corner \
@@ -159,6 +161,9 @@ view-files:
 	    tail -n 8 $$log; \
 	  done; \
 	done; \
+	$(SCAN_SETTINGS) SCAN_CHAIN_FILE=$(abspath $(VIEW_DIR))/whanganui_ssm_scan_chains.txt \
+	  openroad -no_init -exit -db $(VIEW_DB) flow/scripts/check_scan.tcl > $(VIEW_WORK)/check_chains.log 2>&1 || status=1; \
+	grep "^check_scan: " $(VIEW_WORK)/check_chains.log || { tail -n 5 $(VIEW_WORK)/check_chains.log; status=1; }; \
 	$(PIN_TABLE_ENV) openroad -no_init -exit flow/scripts/pin_table.tcl > $(VIEW_WORK)/pin_table.log 2>&1 || status=1; \
 	grep -E "^(PIN ORDER|pin_table:)" $(VIEW_WORK)/pin_table.log || { tail -n 5 $(VIEW_WORK)/pin_table.log; status=1; }; \
 	$(PYTHON) flow/scripts/check_views.py --lef $(VIEW_DIR)/whanganui_ssm.lef \

@@ -154,6 +154,8 @@ if {[info exists ::env(SCAN_CHAIN_FILE)]} {
     lappend failures "chain file $::env(SCAN_CHAIN_FILE) cannot be read"
   } else {
     while {[gets $channel line] >= 0} {
+      # the hand-off copy of the file carries comment lines
+      if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
       if {[scan $line "%d %d %d %s" file_chain position polarity name] != 4} {
         lappend failures "chain file line '$line' is not 'chain position polarity instance'"
         continue

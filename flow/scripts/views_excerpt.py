@@ -152,6 +152,17 @@ def main():
             rows.append([f"``{name}``", f"``{clock}``", f"``{register}``", mean, early, late])
     text += list_table(["file", "clock", "register", "mean", "early", "late"], rows)
 
+    chain_log = os.path.join(options.work, "check_chains.log")
+    chain_lines = []
+    if os.path.isfile(chain_log):
+        with open(chain_log) as lines:
+            chain_lines = [line.strip() for line in lines if line.startswith("check_scan: ")]
+    if not any(line.startswith("check_scan: passed") or line.startswith("check_scan: FAIL") for line in chain_lines):
+        sys.exit(f"views_excerpt: no result of the chain file check in {chain_log}")
+    text += ["Scan chain file", "---------------", "",
+             f"``{CELL}_scan_chains.txt`` against the chains traced on the final layout "
+             "(``flow/scripts/check_scan.tcl``):", ""] + literal("\n".join(chain_lines))
+
     pin_log = os.path.join(options.work, "pin_table.log")
     pin_lines = []
     if os.path.isfile(pin_log):
