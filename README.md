@@ -26,9 +26,11 @@ ended `SIGNOFF PASS whanganui_ssm: 28 passed`, every own check passed and
 release excerpts, the picture, the east-edge pin table of the integration
 notes and the hand-off views come from r21 (runs/r21_release_run.rst).
 Release 1.0 is the tag `v1.0`, on the commit that records r21; from 6cb450c
-to it, only records, documents and the hand-off views' constraint writer,
-its check and excerpt changed, none of them an input of a flow stage or of
-sign-off. Nothing is signed off beyond what `signoff run` judged; the open
+to it, only records, documents, the scripts of `make views` (the
+constraint writer and its check, the new chain file copy, the excerpt),
+`make release-excerpts` (the new path excerpt) and the scan check's
+skipping of comment lines changed, none of them an input of a flow stage
+or of sign-off. Nothing is signed off beyond what `signoff run` judged; the open
 items are listed below.
 
 ## Targets and results
