@@ -172,6 +172,6 @@ integration notes.
 The views were then built once more in the same clone, pulled to 52d28c5,
 whose ``make views`` also writes the hand-off scan chain file and checks it
 against the chains traced on the final layout (``check_scan: passed, 17757
-scan flops on 10 chains, as the chain file gives them``). Every other view
-file and check came out as before, and ``runs/views_excerpt.rst`` is from
+scan flops on 10 chains, as the chain file gives them``). Every other file's
+size and every check figure in the excerpt came out as before, and ``runs/views_excerpt.rst`` is from
 this second build.
