@@ -3,8 +3,10 @@ r21: the release run
 
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of
 6cb450c, with build/ an empty folder, started 2026-12-26 18:04:48 UTC and
-ended 20:58:40 UTC with exit 0: 2 h 53 min 52 s, uninterrupted, on 8
-threads. Its flow is that of r20 (the lane scan branches buffered at the
+ended 20:58:40 UTC: 2 h 53 min 52 s, uninterrupted, on 8 threads. Its log
+ends with the last own check passing and holds no make error line (the
+exit status itself was not captured, as the run was started in the
+background without it; make reports a failing recipe with such a line). Its flow is that of r20 (the lane scan branches buffered at the
 tree stage since 13707a7, the supply tie of the ECO stage since eeba24e);
 the commits after eeba24e changed records, documents and
 ``signoff/pending`` only. This run made every figure of the README's

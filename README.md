@@ -22,7 +22,7 @@ commit d8c885f (see RTL freeze below). Run r21 is one uninterrupted `make
 signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of 6cb450c
 with an empty build folder (2026-12-26, 2 h 53 min 52 s on 8 threads): it
 ended `SIGNOFF PASS whanganui_ssm: 28 passed`, every own check passed and
-`make signoff` exited 0. Every layout figure in the table below, the
+`make signoff` ended without an error. Every layout figure in the table below, the
 release excerpts, the picture, the east-edge pin table of the integration
 notes and the hand-off views come from r21 (runs/r21_release_run.rst).
 Release 1.0 is the tag `v1.0`, on the commit that records r21; from 6cb450c
