@@ -13,7 +13,7 @@ PYTHON ?= python3
 -include model/murphi/model.mk
 -include sim/scan_shift/scan_shift.mk
 
-.PHONY: help ci ci-function ci-scan scan-chains check-slvt reset-x bench model-test picture signoff views view-files pin-table views-excerpt check-outline release-excerpts
+.PHONY: help ci ci-function ci-scan scan-chains check-slvt reset-x bench model-test picture signoff views view-files pin-table views-excerpt check-outline release-excerpts views-commit check-manifest
 
 help:
 	@echo "make ci         checks that run on every landing"
@@ -82,14 +82,15 @@ picture:
 	  PICTURE_DEF=$(BUILD)/picture/layout.def PICTURE_FILE=runs/$(PICTURE_STAGE).png \
 	  klayout -zz -r flow/scripts/layout_picture.py
 
-# the whole level: every stage to GDS, signoff, then the own checks on the
-# final layout. each check runs even when one before it fails, and the
-# target fails if any of them did.
+# the whole level: every stage to GDS, the hand-off views, signoff, then the
+# own checks on the final layout. each check runs even when one before it
+# fails, and the target fails if any of them did.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory view-files || { echo "view-files FAILED"; status=1; }; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff_run.log || status=1; \
 	for check in check-clocks idle-power scan-chains scan-shift reset-x; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
@@ -117,8 +118,10 @@ VIEW_DB ?= $(VIEW_RESULTS)/6_final.odb
 VIEW_SPEF ?= $(VIEW_RESULTS)/6_final.spef
 VIEW_DIR := $(BUILD)/views
 VIEW_WORK := $(BUILD)/views_work
-# the layout as the generated files name it, in place of its path
-VIEW_SOURCE ?= the final layout of $(shell git rev-parse --short HEAD)
+# the layout as the generated files name it, in place of its path. it names
+# no commit or run, so that a rebuild of the same layout writes the same
+# files; views/manifest.txt names the run and commit of the committed views
+VIEW_SOURCE ?= the final layout
 VIEW_VARIABLES = $(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl
 VIEW_ENV = FLOW_VARIABLES=$(VIEW_VARIABLES) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_SOURCE="$(VIEW_SOURCE)"
 PIN_TABLE_ENV = VIEW_DB=$(VIEW_DB) VIEW_SOURCE="$(VIEW_SOURCE)" VIEW_PIN_ORDER=flow/pin_order_east.txt \
@@ -170,6 +173,22 @@ view-files:
 	  --liberty $(VIEW_DIR)/whanganui_ssm_slow.lib --liberty $(VIEW_DIR)/whanganui_ssm_fast.lib \
 	  --netlist $(VIEW_DIR)/whanganui_ssm.v | tee $(VIEW_WORK)/check_views.log || status=1; \
 	exit $$status
+
+# the committed views (views/) and their manifest, from the views built.
+# VIEWS_RELEASE names the release, VIEWS_FROM the run and commit that built
+# them; the manifest lists every view, the GDS and SPEF included
+VIEWS_COMMITTED := views
+views-commit:
+	test -n "$(VIEWS_RELEASE)" && test -n "$(VIEWS_FROM)" || { echo "views-commit: set VIEWS_RELEASE and VIEWS_FROM"; exit 1; }
+	$(PYTHON) flow/scripts/view_manifest.py write --views $(VIEW_DIR) --committed $(VIEWS_COMMITTED) \
+	  --manifest $(VIEWS_COMMITTED)/manifest.txt --release "$(VIEWS_RELEASE)" --source "$(VIEWS_FROM)"
+
+# the committed views and the views just built against the manifest, byte
+# for byte; MANIFEST_BUILT= checks the committed copies only
+MANIFEST_BUILT ?= $(VIEW_DIR)
+check-manifest:
+	$(PYTHON) flow/scripts/view_manifest.py check $(if $(MANIFEST_BUILT),--views $(MANIFEST_BUILT)) \
+	  --committed $(VIEWS_COMMITTED) --manifest $(VIEWS_COMMITTED)/manifest.txt
 
 # east-edge pin table of the integration notes, from the final layout
 pin-table:

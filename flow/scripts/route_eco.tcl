@@ -21,13 +21,38 @@ eco_constraints
 source $::env(FASTROUTE_TCL)
 set_thread_count $threads
 
+# parasitics of a round: the extraction for every net that the routed
+# database has, and the placement estimate for the nets that the repairs
+# create or change. the global routes' estimate (eco_parasitics) is not used
+# here: with it, every edit of the repairs reroutes its nets globally at
+# once, in this session where the detailed router's pin access is loaded,
+# and the set of nets that lose their wires then differs from build to
+# build of the same database (1,512, 1,514 and 1,522 in three builds of
+# 6cb450c, 1,512 and 1,516 in two sessions from the same routed database),
+# so the round's route, and the GDS, differed. with the placement estimate
+# the edits only mark their nets, and global_route -end_incremental routes
+# them once, after the legalization: two sessions from that database then
+# left the same nets without wires and wrote the same guides.
+proc route_parasitics {spef} {
+  if {![file exists $spef]} {
+    error "route repair: no extracted parasitics at $spef"
+  }
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
 for {set round 1} {$round <= $rounds} {incr round} {
   # the routed database of this round, kept as the stage's record
   set odb 5_2_route_eco$round.odb
   write_db $::env(RESULTS_DIR)/$odb
   set spef $::env(RESULTS_DIR)/5_2_route_eco$round.spef
   eco_extract $odb $spef $threads
-  eco_parasitics $spef
+  route_parasitics $spef
 
   # a round starts only on a real miss and then repairs to the margins. in
   # r14 the endpoints repaired to 8 ps of hold read +0.8 ps and more after
@@ -51,7 +76,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     eco_legalize $changed
   }
   global_route -end_incremental
-  utl::info FLW 958 "route repair round $round: [llength $changed] cells changed, $unrouted nets without wires, detailed route in the router's session"
+  utl::info FLW 958 "route repair round $round: [llength $changed] cells changed, [eco_unrouted_nets] nets without wires after the global route, detailed route in the router's session"
   if {[catch {detailed_route {*}[eco_route_args $::env(REPORTS_DIR)/5_2_route_eco$round.drc.rpt]} message]} {
     error "route repair round $round: detailed route failed: $message"
   }
