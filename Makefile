@@ -13,7 +13,7 @@ PYTHON ?= python3
 -include model/murphi/model.mk
 -include sim/scan_shift/scan_shift.mk
 
-.PHONY: help ci ci-function ci-scan scan-chains check-slvt reset-x bench model-test picture signoff views view-files pin-table views-excerpt check-outline release-excerpts views-commit check-manifest
+.PHONY: help ci ci-function ci-scan scan-chains check-slvt reset-x bench model-test picture signoff views view-files pin-table views-excerpt check-outline release-excerpts views-commit check-manifest compare-builds
 
 help:
 	@echo "make ci         checks that run on every landing"
@@ -189,6 +189,14 @@ MANIFEST_BUILT ?= $(VIEW_DIR)
 check-manifest:
 	$(PYTHON) flow/scripts/view_manifest.py check $(if $(MANIFEST_BUILT),--views $(MANIFEST_BUILT)) \
 	  --committed $(VIEWS_COMMITTED) --manifest $(VIEWS_COMMITTED)/manifest.txt
+
+# two builds compared stage by stage
+COMPARE_WORK := $(BUILD)/compare_builds
+compare-builds:
+	test -n "$(COMPARE_FIRST)" && test -n "$(COMPARE_SECOND)" || { echo "compare-builds: set COMPARE_FIRST and COMPARE_SECOND"; exit 1; }
+	rm -rf $(COMPARE_WORK)
+	$(PYTHON) flow/scripts/compare_builds.py $(COMPARE_FIRST) $(COMPARE_SECOND) --work $(COMPARE_WORK) --jobs 2 \
+	  | tee $(BUILD)/compare_builds.log
 
 # east-edge pin table of the integration notes, from the final layout
 pin-table:
