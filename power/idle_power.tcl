@@ -66,10 +66,17 @@ proc run_power {run saif} {
   set json [sta::redirect_string_end]
 
   set result [dict create annotated_pct [expr {100.0 * $annotated / $pin_count}]]
+  # a figure that the report lacks stops the check, so that no earlier
+  # figure stands in for it
   foreach kind {internal switching leakage} {
-    regexp [format {"Total": \{[^\}]*"%s": ([-+.0-9e]+)} $kind] $json -> total
-    regexp [format {"Macro": \{[^\}]*"%s": ([-+.0-9e]+)} $kind] $json -> macro
-    dict set result $kind [expr {1e3 * ($total - $macro)}]
+    foreach group {Total Macro} {
+      if {![regexp [format {"%s": \{[^\}]*"%s": ([-+.0-9e]+)} $group $kind] $json -> figure($group)]} {
+        puts "report_power gives no $group $kind power for the $run activity"
+        puts "IDLE POWER FAIL"
+        exit 1
+      }
+    }
+    dict set result $kind [expr {1e3 * ($figure(Total) - $figure(Macro))}]
   }
   dict set result total [expr {[dict get $result internal] + [dict get $result switching] + [dict get $result leakage]}]
   return $result

@@ -74,3 +74,27 @@ $(POWER_BUILD)/idle.saif: $(POWER_BUILD)/sim/activity
 	grep -qx "BENCH PASS" $(POWER_BUILD)/idle.log
 	tail -n 1 $(POWER_BUILD)/idle.log
 	mv $@.part $@
+
+# power breakdown
+# standard-cell power by class, threshold voltage and unit, and the registers
+# that idle still clocks, on the same reading as idle-power, whose log it must
+# reproduce. the excerpt is written only when POWER_BREAKDOWN_EXCERPT and
+# POWER_BREAKDOWN_RUN are given.
+POWER_REFERENCE_LOG ?= $(POWER_BUILD)/idle_power.log
+POWER_BREAKDOWN_EXCERPT ?=
+POWER_BREAKDOWN_RUN ?=
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	mkdir -p $(POWER_BUILD)
+	rm -f $(POWER_BUILD)/breakdown.tsv
+	set -o pipefail; POWER_DB=$(POWER_DB) POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) \
+	  POWER_WORKLOAD_SAIF=$(POWER_WORKLOAD_SAIF) POWER_IDLE_SAIF=$(POWER_IDLE_SAIF) \
+	  POWER_REFERENCE_LOG=$(POWER_REFERENCE_LOG) POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT) \
+	  POWER_BREAKDOWN_DATA=$(POWER_BUILD)/breakdown.tsv \
+	  openroad -no_init -exit power/power_breakdown.tcl 2>&1 | tee $(POWER_BUILD)/breakdown.log
+ifneq ($(POWER_BREAKDOWN_EXCERPT),)
+	$(PYTHON) power/power_breakdown.py --data $(POWER_BUILD)/breakdown.tsv --run "$(POWER_BREAKDOWN_RUN)" \
+	  --output $(POWER_BREAKDOWN_EXCERPT)
+endif
