@@ -82,9 +82,11 @@ picture:
 	  PICTURE_DEF=$(BUILD)/picture/layout.def PICTURE_FILE=runs/$(PICTURE_STAGE).png \
 	  klayout -zz -r flow/scripts/layout_picture.py
 
-# the whole level: every stage to GDS, the hand-off views, signoff, then the
-# own checks on the final layout. each check runs even when one before it
-# fails, and the target fails if any of them did.
+# the whole level: every stage to GDS, the hand-off views, signoff (whose
+# rebuilt check compares the committed views with those just built), then
+# the own checks on the final layout and the views' manifest. each check
+# runs even when one before it fails, and the target fails if any of them
+# did.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
@@ -92,7 +94,7 @@ signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory view-files || { echo "view-files FAILED"; status=1; }; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff_run.log || status=1; \
-	for check in check-clocks idle-power scan-chains scan-shift reset-x; do \
+	for check in check-clocks idle-power scan-chains scan-shift reset-x check-manifest; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(FLOW_RESULTS)/6_final.odb || { echo "check-slvt FAILED"; status=1; }; \

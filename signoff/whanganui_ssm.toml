@@ -115,3 +115,28 @@ reason = "lane FIFO words, read only behind the synchronized write pointer"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB accesses are 32-bit words; the two byte-offset address bits are ignored, as the interface states"
+
+# hand-off views kept in the repository (views/), against those that make
+# views has just built from the final layout (make signoff builds them ahead
+# of sign-off). views/manifest.txt lists every view with its size and
+# SHA-256, the GDS and SPEF included, and make check-manifest compares them
+# (the GDS and SPEF without their dates of writing).
+[[rebuilt]]
+committed = "views/whanganui_ssm.lef"
+built = "build/views/whanganui_ssm.lef"
+
+[[rebuilt]]
+committed = "views/whanganui_ssm_slow.lib"
+built = "build/views/whanganui_ssm_slow.lib"
+
+[[rebuilt]]
+committed = "views/whanganui_ssm_fast.lib"
+built = "build/views/whanganui_ssm_fast.lib"
+
+[[rebuilt]]
+committed = "views/whanganui_ssm_*_*.sdc"
+built = "build/views/whanganui_ssm_*_*.sdc"
+
+[[rebuilt]]
+committed = "views/whanganui_ssm_scan_chains.txt"
+built = "build/views/whanganui_ssm_scan_chains.txt"

@@ -2,17 +2,20 @@
 """Compares two builds of the flow stage by stage.
 
 Each stage's database is dumped as DEF and global route guides
-(stage_dump.tcl) and compared as text; the GDS and the netlist are compared
-byte for byte and the SPEF without its date line. The first stage that
+(stage_dump.tcl) and compared as text; the GDS, the netlist and the SPEF are
+compared as the view manifest hashes them (the GDS and SPEF without their
+dates of writing). The first stage that
 differs is named, with the nets whose wiring differs there.
 """
 import argparse
 import concurrent.futures
 import hashlib
 import os
-import re
 import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import view_manifest
 
 STAGES = ["2_floorplan", "3_3_place_gp", "3_place", "4_cts", "5_1_grt", "5_2_route_eco1",
           "5_2_route_eco2", "5_3_fillcell", "5_route", "6_final"]
@@ -109,15 +112,15 @@ def main():
             first_difference = first_difference or stage
         print(line)
 
-    date = re.compile(rb"^\*DATE ")
-    for name, skip in (("6_final.gds", None), ("6_final.v", None), ("6_final.spef", date)):
+    for name in ("6_final.gds", "6_final.v", "6_final.spef"):
         paths = [os.path.join(folder, name) for folder in (args.first, args.second)]
         if not all(os.path.isfile(path) for path in paths):
             print(f"{name:16s} missing in a build")
             first_difference = first_difference or name
             continue
-        equal = file_hash(paths[0], skip) == file_hash(paths[1], skip)
-        print(f"{name:16s} {'equal' if equal else 'differs'}" + (" (date line left out)" if skip else ""))
+        equal = view_manifest.digest(paths[0]) == view_manifest.digest(paths[1])
+        note = "" if name.endswith(".v") else " (dates of writing left out)"
+        print(f"{name:16s} {'equal' if equal else 'differs'}{note}")
         if not equal:
             first_difference = first_difference or name
 
