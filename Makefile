@@ -206,8 +206,11 @@ pin-table:
 	$(PIN_TABLE_ENV) VIEW_PIN_DOC=doc/integration.rst openroad -no_init -exit flow/scripts/pin_table.tcl
 
 # the committed excerpt of the last views built
+# VIEWS_RUN names the run that built them, since the views themselves name none
+VIEWS_RUN ?=
 views-excerpt:
-	$(PYTHON) flow/scripts/views_excerpt.py --views $(VIEW_DIR) --work $(VIEW_WORK) --output runs/views_excerpt.rst
+	$(PYTHON) flow/scripts/views_excerpt.py --views $(VIEW_DIR) --work $(VIEW_WORK) --output runs/views_excerpt.rst \
+	  --run "$(VIEWS_RUN)"
 
 # short excerpts of the release reports for runs/ (per-lane skew, idle to
 # full-load power, outline), from the logs of check-clocks, idle-power and

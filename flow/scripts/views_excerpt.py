@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--run", default="", help="the run and commit that built the views, for the excerpt's text")
     options = parser.parse_args()
 
     source_file = os.path.join(options.work, "source")
@@ -48,6 +49,8 @@ def main():
         sys.exit(f"views_excerpt: {source_file} does not name the layout of the views")
     with open(source_file) as stamp:
         source = stamp.read().strip()
+    if options.run:
+        source = f"{source} of {options.run}"
 
     lef = f"{CELL}.lef"
     netlist = f"{CELL}.v"

@@ -10,55 +10,58 @@ D-PHY lanes at 187.5 MHz. Software sets the picture and slice geometry over
 APB. It is one flat hard block in ASAP7, with 15 SRAMs, four clocks and two
 modes (`func` and scan `shift`).
 
-![routed layout, run r21](runs/6_final.png)
+![routed layout, run r23](runs/6_final.png)
 
-The picture is the final layout of the frozen RTL from run r21: three
+The picture is the final layout of the frozen RTL from run r23: three
 slice bands, slice 0 at the north, each with its four balance FIFOs as two
 facing pairs and its chunk buffer at the east end, the encoder pins on the
 west edge and the PHY lanes on the east edge.
 
-**Status: SIGNOFF PASS on run r21; release 1.0.** The RTL is frozen at
-commit d8c885f (see RTL freeze below). Run r21 is one uninterrupted `make
-signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of 6cb450c
-with an empty build folder (2026-12-26, 2 h 53 min 52 s on 8 threads): it
+**Status: SIGNOFF PASS on run r23; release 1.0.1.** The RTL is frozen at
+commit d8c885f (see RTL freeze below). Run r23 is one uninterrupted `make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of 6203a27
+with an empty build folder (2026-12-27, 4 h 6 min 6 s on 8 threads of a machine
+with 15 cores and 47 GB, shared with other jobs for most of the run): it
 ended `SIGNOFF PASS whanganui_ssm: 28 passed`, every own check passed and
-`make signoff` ended without an error. Every layout figure in the table below, the
+make exited with status 0. Every layout figure in the table below, the
 release excerpts, the picture, the east-edge pin table of the integration
-notes and the hand-off views come from r21 (runs/r21_release_run.rst).
-Release 1.0 is the tag `v1.0`, on the commit that records r21; from 6cb450c
-to it, only records, documents, the scripts of `make views` (the
-constraint writer and its check, the new chain file copy, the excerpt),
-`make release-excerpts` (the new path excerpt) and the scan check's
-skipping of comment lines changed, none of them an input of a flow stage
-or of sign-off. Nothing is signed off beyond what `signoff run` judged; the open
-items are listed below.
+notes and the hand-off views come from r23 (runs/r23_release_run.rst).
+Each release is named by its commit in the release notes, with its run,
+verdict and figures. From 6203a27 to the commit of release 1.0.1 only
+records, documents, the views kept in `views/` with their manifest, the
+sign-off configuration's `rebuilt` entries, the own checks of `make
+signoff` and the power breakdown changed, none of them an input of a flow
+stage. A whole `signoff run` on r23's build with the release commit's
+configuration passed with its `rebuilt` check (runs/r23_release_run.rst).
+Nothing is signed off beyond what `signoff run` judged; the open items are
+listed below.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS | 1.176 ns | frozen RTL, final layout: +27.1 ps worst register setup at SS (a balance FIFO read pointer to a gate copy's enable), met | r21, 6cb450c |
-| hold at SS and FF | no negative slack | frozen RTL, final layout: +13.5 ps at SS, +0.26 ps at FF (sign-off, `func` and `shift`), met | r21, 6cb450c |
+| `core_clk` setup at SS | 1.176 ns | frozen RTL, final layout: +27.1 ps worst register setup at SS (a balance FIFO read pointer to a gate copy's enable), met | r23, 6203a27 |
+| hold at SS and FF | no negative slack | frozen RTL, final layout: +13.5 ps at SS, +0.26 ps at FF (sign-off, `func` and `shift`), met | r23, 6203a27 |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
-| `core_clk` insertion | at most 350 ps | frozen RTL, final layout: 335.2 ps at SS (mean 293.4), 232.5 ps at FF, register file pins 279.7 to 322.3 ps at SS, met; the tree stage's estimate was 364.7 ps. r14: 347.2 ps | r21, 6cb450c; r14, 6b995aa |
-| `core_clk` skew | at most 80 ps | frozen RTL, final layout: 73.7 ps at SS, 67.7 ps at FF, met; r14: 82.1 ps at SS | r21, 6cb450c; r14, 6b995aa |
-| `lane_clk` insertion | at most 350 ps | frozen RTL, final layout: 187.9 ps at SS, 124.8 ps at FF | r21, 6cb450c |
-| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, final layout: -17.6 to +36.0 ps at SS, -9.3 to +27.1 ps at FF, all four lanes, met (4.0 ps of margin at SS on lane 1); sign-off's output setup +3.0 ps at SS. r19: up to +50.9 ps at SS | r21, 6cb450c; r19 |
-| four forwarded clocks | within 150 ps | frozen RTL, final layout: 29.5 ps at SS | r21, 6cb450c |
-| routing | no overflow, no violation | frozen RTL: global route 0 overflow; detailed route and the repair round's route 0 violations, 638,612 um, 1,154,779 vias | r21, 6cb450c |
+| `core_clk` insertion | at most 350 ps | frozen RTL, final layout: 335.9 ps at SS (mean 294.4), 233.2 ps at FF, register file pins 281.0 to 322.7 ps at SS, met; the tree stage's estimate was 364.7 ps. r14: 347.2 ps | r23, 6203a27; r14, 6b995aa |
+| `core_clk` skew | at most 80 ps | frozen RTL, final layout: 73.1 ps at SS, 68.6 ps at FF, met; r14: 82.1 ps at SS | r23, 6203a27; r14, 6b995aa |
+| `lane_clk` insertion | at most 350 ps | frozen RTL, final layout: 187.9 ps at SS, 124.8 ps at FF | r23, 6203a27 |
+| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, final layout: -17.6 to +36.0 ps at SS, -9.3 to +27.1 ps at FF, all four lanes, met (4.0 ps of margin at SS on lane 1); sign-off's output setup +3.0 ps at SS. r19: up to +50.9 ps at SS | r23, 6203a27; r19 |
+| four forwarded clocks | within 150 ps | frozen RTL, final layout: 29.5 ps at SS | r23, 6203a27 |
+| routing | no overflow, no violation | frozen RTL: global route 0 overflow; detailed route and the repair round's route 0 violations, 638,645 um, 1,154,967 vias | r23, 6203a27 |
 | lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, d8c885f |
 | groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, d8c885f |
 | testbench on the RTL | all runs pass | 12 of 12 pass | bench, d8c885f |
 | RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches (in CI) | coverage, ee0060d |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, ee0060d |
-| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 109,838 on the final layout (120,595 on r14's) | d8c885f; r21, 6cb450c |
-| outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; the final die equals it (`make check-outline`, runs/release_outline.rst) and sign-off's goals pass | d8c885f; r21, 6cb450c |
-| SLVT share | at most 28% of cells | 5.64% of 109,838 cells on the final layout (`make check-slvt`) | r21, 6cb450c |
+| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 109,836 on the final layout (120,595 on r14's) | d8c885f; r23, 6203a27 |
+| outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; the final die equals it (`make check-outline`, runs/release_outline.rst) and sign-off's goals pass | d8c885f; r23, 6203a27 |
+| SLVT share | at most 28% of cells | 5.64% of 109,836 cells on the final layout (`make check-slvt`) | r23, 6203a27 |
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
-| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) shift on the final netlist, and match the chain file (`make scan-chains`) | r21, 6cb450c |
-| static IR drop | 3% per rail | 0.95% (6.7 mV), fed at the M9 straps | r21, 6cb450c |
-| idle to full-load standard-cell power | at most 15% | 14.61% at TT (runs/release_idle_power.rst) | r21, 6cb450c |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from one uninterrupted `make signoff` of a clean checkout (r20 passed after a continuation; r19: FAIL on the lane pins) | r21, 6cb450c |
+| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) shift on the final netlist, and match the chain file (`make scan-chains`) | r23, 6203a27 |
+| static IR drop | 3% per rail | 0.95% (6.7 mV), fed at the M9 straps | r23, 6203a27 |
+| idle to full-load standard-cell power | at most 15% | 14.61% at TT (runs/release_idle_power.rst); release 1.0 measured again with the breakdown script: 14.59% from the sum of the cells, 14.61% from `report_power`'s totals (runs/r21_power_breakdown.rst) | r23, 6203a27; r21, 6cb450c |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from one uninterrupted `make signoff` of a clean checkout; 29 with the `rebuilt` check in the whole run on r23's build with the release configuration (r21: 28 passed; r19: FAIL on the lane pins) | r23, 6203a27 |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
@@ -76,7 +79,7 @@ KLayout, and Python 3. The Murphi models need rumur (Debian package `rumur`).
 | `make ci` | the test command of this repository, run by CI on every landing |
 | `make bench` | the testbench runs on the RTL through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each saves its database under `build/flow` and is redone only when its inputs' content changes. `make route` ends with repair rounds in the router's session; `make eco` checks the filled layout and repairs only a real miss |
-| `make signoff` | every stage to GDS, the whole `signoff run`, then the own checks below (outside CI); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run |
+| `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` (whose `rebuilt` check compares the views kept in `views/` with those just built), then the own checks below and the views' manifest (outside CI); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run |
 | `make check-clocks` | `core_clk` insertion and skew, `lane_clk` insertion, lane windows and forwarded-clock spread at SS and FF |
 | `make idle-power` | idle-to-full-load standard-cell power ratio on the final netlist |
 | `make scan-chains` | the chains of a database (`SCAN_DB`, `6_final.odb` by default) against the chain file that the shift simulation reads |
@@ -86,7 +89,10 @@ KLayout, and Python 3. The Murphi models need rumur (Debian package `rumur`).
 | `make check-outline` | the final die against the outline fixed at RTL freeze, to the database unit |
 | `make release-excerpts` | short excerpts in runs/ of the per-lane skew, the idle to full-load power, the outline check and sign-off's worst setup and hold paths of `func` at SS and FF, from their logs and reports in build/ |
 | `make pin-table` | the east-edge pin table of the integration notes, from the final layout, checked against the order file |
-| `make views-excerpt` | `runs/views_excerpt.rst` from the last views built |
+| `make views-excerpt` | `runs/views_excerpt.rst` from the last views built (`VIEWS_RUN` names the run that built them) |
+| `make views-commit` | copies the released LEF, Liberty models, constraints and scan chain file from `build/views` to `views/` and writes `views/manifest.txt` (`VIEWS_RELEASE`, `VIEWS_FROM` name the release and its run) |
+| `make check-manifest` | the views in `views/` and in `build/views` against the manifest's sizes and SHA-256, the GDS, SPEF and netlist included (the GDS and SPEF without their dates of writing) |
+| `make compare-builds` | two builds' results folders (`COMPARE_FIRST`, `COMPARE_SECOND`) compared stage by stage as DEF and global route guides, then the GDS, netlist and SPEF; names the first stage that differs |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE`), written to `runs/` |
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
 
@@ -110,8 +116,9 @@ matches nothing.
 | `constraints/` | SDC for `func` and `shift`, and the flow's own SDC |
 | `flow/` | ORFS configuration, synthesis, scan, floorplan, pins, macros, power grid and report scripts |
 | `signoff/` | the locked limits, the sign-off configuration and the pending list |
-| `doc/` | specification, interface, design review, integration notes, verification plan |
+| `doc/` | specification, interface, design review, integration notes, verification plan, release notes |
 | `runs/` | the table of runs, their records and the layout picture |
+| `views/` | the released hand-off views that the repository keeps, and the manifest of every view of the release |
 
 ## RTL freeze
 
@@ -130,9 +137,19 @@ macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 ## Open items
 
 `signoff/pending` lists only the planned size, which sign-off does not
-judge. Nothing is waived. What remains open or thin at release 1.0:
+judge. Nothing is waived. What remains open or thin at release 1.0.1:
 
-- Lane windows: met in r21 (-17.6 to +36.0 ps at SS, -9.3 to +27.1 ps at
+- Two builds of one commit: r20 and r21 (6cb450c) differed from the route
+  stage's first repair round on, by up to 1.7 ps in clock arrivals, 1.0 ps
+  in hold and a few vias (runs/r22_builds_compared.rst). The round was
+  changed in 6203a27, and two replays of it then gave the same nets and
+  guides, but two complete builds with the change have not been compared:
+  the second one, started beside r23, was ended by the OOM killer (runs/
+  r23_release_run.rst). The next clean `make signoff` of the release
+  commit makes that comparison through sign-off's `rebuilt` check and
+  `make check-manifest`. Every stage before the round gave byte-equal
+  databases in r20, r21 and r23.
+- Lane windows: met in r23 (-17.6 to +36.0 ps at SS, -9.3 to +27.1 ps at
   FF, runs/release_lane_skew.rst) by fixed cells: the pin path cells in
   SLVT and dont_touch (421eb7a) and a buffer beside each output flop on its
   scan branch (13707a7). Lane 1 keeps 4.0 ps at SS (sign-off's output setup
@@ -140,29 +157,32 @@ judge. Nothing is waived. What remains open or thin at release 1.0:
   times the lane pins one corner at a time, so their margin rests on those
   cells, not on repair.
 - Thin margins: the idle ratio is 14.61% against 15% and the hold slack at
-  FF +0.26 ps (r21), both met.
-- `make signoff` from a clean checkout took 2 h 53 min 52 s on 8 threads
-  (r21), within the 5 hours set for a clean build; the route stage's first
-  repair round rerouted 1,514 nets and its second found nothing, and the
-  ECO stage only checked. The detailed router's result is not bit-equal
-  between runs at the same thread count: r20 and r21 differ by up to 1.7 ps
-  in clock arrivals and 1.0 ps in hold (runs/r21_release_run.rst).
-- Hold cells (r21): 7,722 resizer hold buffers at the tree stage, 953
-  endpoints mended with chains at global route and 719 in the route stage's
-  first round, against 11,844, 2,025 and 1,564 in r14; 109,838 cells on
-  the final layout (120,595 in r14).
+  FF +0.26 ps (r23, 6203a27), both met. The power breakdown of release 1.0
+  (runs/r21_power_breakdown.rst) puts 0.57 mW of the 1.29 mW idle power in
+  the ungated part of the `core_clk` tree and 0.26 mW in leakage.
+- `make signoff` from a clean checkout took 4 h 6 min 6 s on 8 threads (r23,
+  on a machine shared with other jobs; r21 took 2 h 53 min 52 s alone),
+  within the 5 hours set for a clean build. The route stage's first repair
+  round now routes 3,118 nets (r21: 1,514).
+- Hold cells (r23, 6203a27): 7,722 resizer hold buffers at the tree stage,
+  953 endpoints mended with chains at global route and 719 in the route
+  stage's first round, against 11,844, 2,025 and 1,564 in r14; 109,836
+  cells on the final layout (120,595 in r14).
 - The tree stage's estimate stays at 364.7 ps, about 35 ps over the
-  specification's 330 ps aim; the routed tree came 30 ps under it (335.2
-  ps at SS), and the skew passes (73.7 ps at SS). A 20 ps latency padding
-  window (r18) lowers the estimate's spread to 65.5 ps at the cost of 500
-  padding cells; not adopted.
+  specification's 330 ps aim; the routed tree came 29 ps under it (335.9
+  ps at SS, r23), and the skew passes (73.1 ps at SS). A 20 ps latency
+  padding window (r18) lowers the estimate's spread to 65.5 ps at the cost
+  of 500 padding cells; not adopted.
 - The synthesized size is 1.7 times the plan's estimate (run r01).
-- Hand-off views (runs/views_excerpt.rst, from r21): the Liberty models are
-  estimates, as the register files have a typical view only. The hand-off
-  `shift` constraints hold `scan_en` at the scan flops' scan enables, not
-  at its port, since OpenSTA passes no rising edge through the kit's clock
-  gate whose test enable is held at 1 (with the port held, 17,537 of
-  17,778 register clock pins had no clock edge in OpenSTA); on r21 they
-  read the same `shift` hold as sign-off (+13.451 ps at SS, +0.263 ps at
-  FF). An SoC timer that reads a case analysis at a port differently from
-  OpenSTA has not been tried (integration notes, "Scan shift at the top").
+- Hand-off views (runs/views_excerpt.rst, from r23, 6203a27): the Liberty
+  models are estimates, as the register files have a typical view only.
+  The netlist, GDS and SPEF are not kept in the repository, since the
+  requirements keep netlists, GDS and SPEF out of it; `views/manifest.txt`
+  gives their sizes and hashes. The hand-off `shift` constraints hold
+  `scan_en` at the scan flops' scan enables, not at its port, since
+  OpenSTA passes no rising edge through the kit's clock gate whose test
+  enable is held at 1 (with the port held, 17,537 of 17,778 register clock
+  pins had no clock edge in OpenSTA); on r23 they read the same `shift`
+  hold as sign-off (+13.549 ps at SS, +0.263 ps at FF). An SoC timer that
+  reads a case analysis at a port differently from OpenSTA has not been
+  tried (integration notes, "Scan shift at the top").
