@@ -61,7 +61,7 @@ listed below.
 | scan shift through every chain | every chain shifts | all ten chains (17,757 flops) shift on the final netlist, and match the chain file (`make scan-chains`) | r23, 6203a27 |
 | static IR drop | 3% per rail | 0.95% (6.7 mV), fed at the M9 straps | r23, 6203a27 |
 | idle to full-load standard-cell power | at most 15% | 14.61% at TT (runs/release_idle_power.rst); release 1.0 measured again with the breakdown script: 14.59% from the sum of the cells, 14.61% from `report_power`'s totals (runs/r21_power_breakdown.rst) | r23, 6203a27; r21, 6cb450c |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from one uninterrupted `make signoff` of a clean checkout; 29 with the `rebuilt` check in the whole run on r23's build with the release configuration (r21: 28 passed; r19: FAIL on the lane pins) | r23, 6203a27 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from one uninterrupted `make signoff` of a clean checkout; 30 in the whole run on r23's build with the release configuration, whose `rebuilt` check (8 of 8 views) and `record` check (18 of 18 figures) pass (r21: 28 passed; r19: FAIL on the lane pins) | r23, 6203a27 |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
