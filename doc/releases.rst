@@ -50,7 +50,7 @@ ps in clock arrivals, 1.0 ps in hold and a few vias; see release 1.0.1.
 Release 1.0.1
 -------------
 
-:Commit: the commit that adds this section (its hash is written here by the commit after it)
+:Commit: e35014b
 :Run: r23, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` of 6203a27 in
       a fresh clone with an empty build folder, 2026-12-27 04:11:22 to
       08:17:28 UTC, 4 h 6 min 6 s on 8 threads, on a machine of 15 cores

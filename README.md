@@ -17,7 +17,7 @@ slice bands, slice 0 at the north, each with its four balance FIFOs as two
 facing pairs and its chunk buffer at the east end, the encoder pins on the
 west edge and the PHY lanes on the east edge.
 
-**Status: SIGNOFF PASS on run r23; release 1.0.1.** The RTL is frozen at
+**Status: SIGNOFF PASS on run r23; release 1.0.1 is commit e35014b.** The RTL is frozen at
 commit d8c885f (see RTL freeze below). Run r23 is one uninterrupted `make
 signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of 6203a27
 with an empty build folder (2026-12-27, 4 h 6 min 6 s on 8 threads of a machine
