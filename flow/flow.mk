@@ -26,7 +26,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/global_place
 CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/cts.mk $(addprefix $(FLOW_DIR)/scripts/,clock_tree.tcl clock_tree_repair.tcl scan_order.tcl hold_mend.tcl)
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/route.mk $(addprefix $(FLOW_DIR)/scripts/,global_route_hold.tcl eco_repairs.tcl hold_mend.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl eco_repairs.tcl eco_extract.tcl hold_mend.tcl)
-ECO_INPUTS = $(FLOW_STAMPS)/route $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco.tcl eco_repairs.tcl hold_mend.tcl)
+ECO_INPUTS = $(FLOW_STAMPS)/route $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco.tcl eco_repairs.tcl hold_mend.tcl vt_swap.tcl)
 FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/pdn.tcl
 
 .PHONY: flow-inputs-changed
@@ -76,8 +76,33 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	  ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco.odb NUM_CORES=$(NUM_CORES) \
 	  openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/eco.tcl \
 	  2>&1 | tee $(FLOW_WORK)/logs/asap7/whanganui_ssm/base/5_4_eco.log
-	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+	$(MAKE) --no-print-directory vt-swap VT_INPUT=5_4_eco.odb
+	cp $(FLOW_RESULTS)/5_5_vt.odb $@
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+
+# threshold voltage by slack (vt_swap.tcl) on a routed database of the
+# results folder: its extraction, the swap at SS, then the check at FF,
+# which writes 5_5_vt.odb and the list of swapped cells (vt_swaps.txt)
+VT_INPUT ?= 5_4_eco.odb
+VT_LOGS = $(FLOW_WORK)/logs/asap7/whanganui_ssm/base
+VT_ENV = cd $(FLOW_HOME) && FLOW_VARIABLES=$(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl \
+         VT_DB=$(FLOW_RESULTS)/$(VT_INPUT) VT_SPEF=$(FLOW_RESULTS)/5_5_vt_input.spef
+.PHONY: vt-swap
+vt-swap:
+	rm -f $(FLOW_RESULTS)/5_5_vt.odb
+	$(ORFS) vars
+	cd $(FLOW_HOME) && FLOW_VARIABLES=$(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl \
+	  ECO_INPUT=$(VT_INPUT) ECO_SPEF=$(FLOW_RESULTS)/5_5_vt_input.spef \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/eco_extract.tcl \
+	  2>&1 | tee $(VT_LOGS)/5_5_vt_extract.log
+	$(VT_ENV) VT_STEP=swap VT_SWAPS=$(FLOW_RESULTS)/vt_swaps_ss.txt \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/vt_swap.tcl \
+	  2>&1 | tee $(VT_LOGS)/5_5_vt_swap.log
+	$(VT_ENV) VT_STEP=hold VT_SWAPS=$(FLOW_RESULTS)/vt_swaps_ss.txt VT_SWAPS_OUTPUT=$(FLOW_RESULTS)/vt_swaps.txt \
+	  VT_OUTPUT=$(FLOW_RESULTS)/5_5_vt.odb \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/vt_swap.tcl \
+	  2>&1 | tee $(VT_LOGS)/5_5_vt_hold.log
+	test -f $(FLOW_RESULTS)/5_5_vt.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
 	$(ORFS) do-finish do-gds

@@ -19,7 +19,7 @@ idle-power: $(POWER_WORKLOAD_SAIF) $(POWER_IDLE_SAIF)
 	  openroad -no_init -exit power/idle_power.tcl 2>&1 | tee $(POWER_BUILD)/idle_power.log
 
 # cell models
-# the kit's combinational models are used as they are, renamed to LVT and SLVT.
+# the kit's combinational models are used as they are for R, renamed for L and SL.
 # its sequential models rest on UDP tables, which Verilator does not read, so
 # power/cells.v stands in for them. cell internals stay out of the trace, which
 # halves the build time.
@@ -45,14 +45,14 @@ $(POWER_BUILD)/netlist.txt: power-netlist-changed
 POWER_BENCH := tb/whanganui_ssm_tb.sv tb/models/fakeregfile_64x64.v tb/models/fakeregfile_128x64.v
 
 $(POWER_BUILD)/sim/activity: $(POWER_BUILD)/netlist.txt $(wildcard $(POWER_NETLIST)) $(POWER_BENCH) $(wildcard tb/*.svh) \
-                             $(POWER_BUILD)/cells_L.v $(POWER_BUILD)/cells_SL.v power/activity.cpp power/activity.vlt
+                             $(POWER_BUILD)/cells_L.v $(POWER_BUILD)/cells_SL.v $(POWER_BUILD)/cells_R.v power/activity.cpp power/activity.vlt
 	@test -f $(POWER_NETLIST) || { echo "missing input POWER_NETLIST: $(POWER_NETLIST)"; echo "IDLE POWER FAIL"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)/obj
 	verilator --cc --exe --build --timing --trace-saif --trace-underscore -j 4 \
 	  --top-module whanganui_ssm_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Itb -Mdir $(@D)/obj -o ../activity \
-	  power/activity.vlt $(POWER_BENCH) $(POWER_NETLIST) $(POWER_BUILD)/cells_L.v $(POWER_BUILD)/cells_SL.v \
+	  power/activity.vlt $(POWER_BENCH) $(POWER_NETLIST) $(POWER_BUILD)/cells_L.v $(POWER_BUILD)/cells_SL.v $(POWER_BUILD)/cells_R.v \
 	  power/activity.cpp > $(POWER_BUILD)/verilator.log 2>&1
 
 # activity windows
@@ -98,3 +98,20 @@ ifneq ($(POWER_BREAKDOWN_EXCERPT),)
 	$(PYTHON) power/power_breakdown.py --data $(POWER_BUILD)/breakdown.tsv --run "$(POWER_BREAKDOWN_RUN)" \
 	  --output $(POWER_BREAKDOWN_EXCERPT)
 endif
+
+# power estimate of a stage's database, to judge a change at the tree stage
+# or global route: the idle power check's reading with the wires estimated
+# from placement and the activities of a finished build's bench runs
+# (STAGE_POWER_SAIFS, a power folder), whose register and port names the
+# stage shares. a gauge, not the check: no limit is applied, and the share of
+# annotated pins is printed, since cells that the later stages rename or add
+# take the activity that OpenSTA propagates.
+STAGE_POWER_STAGE ?= 4_cts
+STAGE_POWER_SAIFS ?= $(POWER_BUILD)
+.PHONY: stage-power
+stage-power:
+	mkdir -p $(BUILD)/stage_power
+	set -o pipefail; POWER_DB=$(FLOW_RESULTS)/$(STAGE_POWER_STAGE).odb POWER_SDC=$(FLOW_RESULTS)/$(STAGE_POWER_STAGE).sdc \
+	  POWER_SPEF=none POWER_WORKLOAD_SAIF=$(STAGE_POWER_SAIFS)/workload.saif POWER_IDLE_SAIF=$(STAGE_POWER_SAIFS)/idle.saif \
+	  POWER_LIMIT_PCT=100 POWER_MIN_ANNOTATED_PCT=0 \
+	  openroad -no_init -exit power/idle_power.tcl 2>&1 | tee $(BUILD)/stage_power/$(STAGE_POWER_STAGE).log

@@ -30,8 +30,32 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
   read_liberty $lib_dir/$macro.lib
 }
 read_db $::env(POWER_DB)
-read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_TT_nldm_2*]
+# the R libraries are read after the database, which would otherwise list
+# every R cell as having no LEF view where the layout has none (release 1.0).
+# the constraints name an R buffer as the driver of every input, and the
+# threshold voltage stage gives R cells to the layout. until release 1.0.1
+# only the R buffers' library was read here, which would have left any other
+# R cell without a power model.
+foreach family {AO INVBUF OA SEQ SIMPLE} {
+  read_liberty [glob $lib_dir/asap7sc7p5t_${family}_RVT_TT_nldm_2*]
+}
 read_sdc $::env(POWER_SDC)
+
+# every standard cell needs its power model: one without it would count as
+# zero. fill, decap and tap cells have no Liberty view.
+set unmodelled {}
+foreach instance [sta::network_leaf_instances] {
+  if {[$instance liberty_cell] eq "NULL"} {
+    set master [[[sta::sta_to_db_inst $instance] getMaster] getName]
+    if {![regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+      lappend unmodelled "[get_full_name $instance] ($master)"
+    }
+  }
+}
+if {[llength $unmodelled]} {
+  puts "[llength $unmodelled] standard cells have no power model, first [lindex $unmodelled 0]"
+  exit 1
+}
 # the SPEF is required here. the idle power check estimates the wires when it
 # finds none, and its log would then not be of the routed layout.
 read_spef $::env(POWER_SPEF)

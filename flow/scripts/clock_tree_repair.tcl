@@ -201,6 +201,195 @@ dict for {net_name driver_name} $long_leaves {
 }
 utl::info FLW 946 "[dict size $long_leaves] leaf nets with a register clock slew over $::env(CLOCK_LEAF_SLEW) ps, $leaf_copies leaf buffer copies added"
 
+# tree buffer sizing
+# the builder sizes every tree buffer alike (BUFx24 for all 510 of r23), so
+# the ungated core_clk tree, which reaches only 122 registers and the gates
+# of the configuration banks but toggles at 850 MHz in panel self-refresh,
+# took 0.57 of the 1.29 mW of idle standard-cell power in r21 with 44
+# buffers. the buffers of the trees named in CLOCK_SIZING_TREES (ungated:
+# from the ungated buffer beside the pin; gated: below the first-level
+# gates) are sized, the deepest first, to the smallest buffer of
+# CLOCK_SIZING_CELLS that keeps the slews of its output net under
+# CLOCK_SIZING_SLEW ps and lets no register or register file clock pin below
+# it arrive later than the median core_clk register or its own arrival
+# before sizing, whichever is later, on the estimate. a slew rule alone let
+# chains of BUFx2 on the ungated tree's long one-fanout levels take its
+# registers from 364.7 to 522.7 ps (trial on r23's placement). a register
+# that arrives earlier than the median may so arrive later, which the
+# latency pads below then need less of.
+proc clock_cell {inst} {
+  regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]
+}
+
+proc tree_buffers {nets} {
+  set order {}
+  set pending [lmap net $nets {list $net 1}]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [$inst isDoNotTouch] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lappend order [list $inst $depth]
+      lappend pending [list $output [expr {$depth + 1}]]
+    }
+  }
+  return $order
+}
+
+# clock pins of registers and register files below a net, through buffers,
+# inverters and gates
+proc sink_pins {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin_name [[$iterm getMTerm] getName]
+      if {[clock_cell $inst]} {
+        if {$pin_name in {A CLK}} {
+          set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+          if {[$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[[$inst getMaster] isSequential] && $pin_name eq "CLK" || [[$inst getMaster] isBlock] && $pin_name in {rclk wclk}} {
+        lappend pins [get_pins [$inst getName]/$pin_name]
+      }
+    }
+  }
+  return $pins
+}
+
+proc pin_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  return [expr {[string is double -strict $arrival] ? $arrival : 0.0}]
+}
+
+proc worst_tree_slew {inst} {
+  set worst 0
+  set net [get_nets -of_objects [get_pins [$inst getName]/Y]]
+  foreach pin [get_pins -of_objects $net] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+set sizing_buffers {}
+foreach tree $::env(CLOCK_SIZING_TREES) {
+  switch $tree {
+    ungated {
+      set start [list [$block findNet core_clk_ungated]]
+      lappend sizing_buffers [list [$block findInst core_clk_ungated_buf] 0]
+    }
+    gated {
+      set start [lmap gate $::first_level {[$gate findITerm GCLK] getNet}]
+    }
+    default {
+      error "CLOCK_SIZING_TREES: no tree $tree"
+    }
+  }
+  lappend sizing_buffers {*}[tree_buffers $start]
+}
+# with both corners read, a name gives one cell of each corner's library,
+# and replace_cell takes one
+set ::sizing_cells [lmap name $::env(CLOCK_SIZING_CELLS) {lindex [get_lib_cells $name] 0}]
+
+proc median_core_arrival {} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF* || ref_name =~ DFF*"] -filter "name == CLK"] {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] >= 0} {
+      lappend arrivals [pin_arrival $pin]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# a resized cell loses its nets' estimated wires until the next estimate,
+# which read a leaf 150 ps early (trial on r23's tree), so the buffers of
+# one depth try a size together, the deepest depth first, and each try is
+# judged on a new estimate. a buffer that fails tries the next size up.
+proc size_clock_buffers {entries label} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set target [median_core_arrival]
+  set limits [dict create]
+  set originals [dict create]
+  foreach entry $entries {
+    lassign $entry inst depth
+    dict set originals $inst [[$inst getMaster] getName]
+    set sinks {}
+    foreach pin [sink_pins [[$inst findITerm Y] getNet]] {
+      lappend sinks [list $pin [expr {max([pin_arrival $pin], $target) + 1.0}]]
+    }
+    dict set limits $inst $sinks
+  }
+  set depths [lsort -integer -decreasing -unique [lmap entry $entries {lindex $entry 1}]]
+  set estimates 0
+  foreach depth $depths {
+    set pending [dict create]
+    foreach entry $entries {
+      if {[lindex $entry 1] == $depth} {
+        dict set pending [lindex $entry 0] 0
+      }
+    }
+    while {[dict size $pending] > 0} {
+      dict for {inst index} $pending {
+        replace_cell [get_cells [$inst getName]] [lindex $::sizing_cells $index]
+      }
+      estimate_parasitics -placement
+      incr estimates
+      dict for {inst index} $pending {
+        set ok [expr {[worst_tree_slew $inst] <= $::env(CLOCK_SIZING_SLEW)}]
+        if {$ok} {
+          foreach sink [dict get $limits $inst] {
+            lassign $sink pin limit
+            if {[pin_arrival $pin] > $limit} {
+              set ok 0
+              break
+            }
+          }
+        }
+        if {$ok} {
+          dict unset pending $inst
+        } elseif {$index + 1 < [llength $::sizing_cells] && [get_name [lindex $::sizing_cells $index]] ne [dict get $originals $inst]} {
+          dict set pending $inst [expr {$index + 1}]
+        } else {
+          replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells [dict get $originals $inst]] 0]
+          dict unset pending $inst
+        }
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set resized [dict create]
+  dict for {inst original} $originals {
+    set master [[$inst getMaster] getName]
+    if {$master ne $original} {
+      dict incr resized "$original to $master"
+    }
+  }
+  utl::info FLW 947 "[llength $entries] $label sized against a median arrival of [format %.1f $target] ps in $estimates estimates: [join [lmap {kind count} $resized {format "%d %s" $count $kind}] {, }]"
+}
+size_clock_buffers $sizing_buffers "buffers of the $::env(CLOCK_SIZING_TREES) trees"
+
 # latency balancing
 # the builder balances each tree on its own, so registers on the root trees
 # and on short branches of the gated trees arrive early against those behind
@@ -291,6 +480,18 @@ dict for {net pins} [core_leaf_pins] {
 set arrivals [lsort -real $arrivals]
 set count [llength $arrivals]
 utl::info FLW 938 "$padded leaf nets padded, $stages delay buffers. core_clk arrivals [join [lmap share {0 0.01 0.5 0.99 1} {format %.1f [lindex $arrivals [expr {min($count - 1, int($share * $count))}]]}] " / "] ps (min, 1%, median, 99%, max)"
+
+# the pads that drive registers were sized for the tree before the pads
+# (BUFx12), and are sized again like the tree's buffers
+set pad_entries {}
+foreach inst [$block getInsts] {
+  if {[string match latency_pad* [$inst getName]] && [[$inst getMaster] getName] ne [get_name [lindex $::sizing_cells 0]]} {
+    lappend pad_entries [list $inst 1]
+  }
+}
+if {[llength $pad_entries]} {
+  size_clock_buffers $pad_entries "latency pads"
+}
 
 # scan order
 # the chains were stitched after global placement, before the tree had
@@ -478,7 +679,18 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 40
 
 # setup and hold at both corners
-repair_timing_helper -max_buffer_percent 25
+# hold is repaired with the kit's delay cells, which the platform's dont-use
+# list bars with every *xp* cell: at FF with 1 fF of load HB4xp67 gives
+# 35.5 ps for the area of a BUFx4, BUFx2 13.3 ps for 70% of it, so the
+# resizer, which takes the buffer of the most hold delay per area, needs
+# about a third of the cells (r21: 7,722 BUFx2). each ps of hold costs the
+# same at SS with either (61.8 against 22.2 ps). the cells are barred again
+# after the repair.
+repair_timing_helper -setup -max_buffer_percent 25
+set hold_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $hold_cells
+repair_timing_helper -hold -max_buffer_percent 25
+set_dont_use $hold_cells
 report_worst_slack -max
 report_worst_slack -min
 

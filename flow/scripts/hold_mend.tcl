@@ -27,8 +27,8 @@ proc mend_hold {margin} {
   set candidates {}
   foreach miss $misses {
     lassign $miss name slack
-    set count [expr {min(6, max(1, int(ceil(($margin - $slack) / 20.0))))}]
-    if {[hold_pin_slack [get_pins $name] max] >= 100.0 * $count} {
+    set count [expr {min(6, max(1, int(ceil(($margin - $slack) / double($::env(HOLD_MEND_STEP))))))}]
+    if {[hold_pin_slack [get_pins $name] max] >= double($::env(HOLD_MEND_SETUP)) * $count} {
       lappend candidates [list $name $count]
     }
   }
@@ -38,7 +38,7 @@ proc mend_hold {margin} {
     set pin [get_pins $name]
     set loads $pin
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -load_pins $loads -buffer_cell HB1xp67_ASAP7_75t_L -buffer_name hold_mend
+      insert_buffer -load_pins $loads -buffer_cell $::env(HOLD_MEND_CELL) -buffer_name hold_mend
       set loads [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] -filter "direction == input"]
     }
     incr mended
