@@ -337,9 +337,24 @@ gates; a copy keeps its gate's enable and test enable. The SRAM clock pins are s
 tree. ``lane_clk`` logic is gated when no burst is in progress, and the
 register file is clocked only during an APB access or a crossing.
 
-Cells are LVT. SLVT is used only where a path needs it (at most 28% of cells)
-and is kept out of the clock tree and the always-on control, because its
-leakage is about ten times LVT's.
+Cells are mapped, placed, clocked and repaired in LVT. SLVT is used only
+where a path needs it (at most 28% of cells) and is kept out of the clock
+tree and the always-on control, because its leakage is about ten times
+LVT's. Once the routed design has had its last repairs, every LVT or SLVT
+cell whose paths keep their slack takes the next higher threshold (SLVT to
+LVT, LVT to RVT; the three share outline and pins, so no wire moves),
+judged for setup at SS and for hold and setup at FF, one corner at a time,
+against 20 ps of setup and 5 ps of hold or each endpoint's own slack where
+that is less. The clock network, the lane pin cells and the forwarded
+clocks' delay cells keep their threshold. On release 1.0's layout this
+gave 98,384 cells the higher threshold and cut leakage at TT by three
+quarters (a study on r21, and r24 with the flow's stage).
+
+Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67), which the
+platform bars from synthesis and other repair. HB4xp67 gives about 35 ps at
+FF for the area of a BUFx4, where a BUFx2 gives 13 ps, so the same hold
+margin takes about a third of the cells, at the same setup cost at SS for
+each ps of hold.
 
 Insertion budget
 ^^^^^^^^^^^^^^^^
@@ -386,6 +401,17 @@ slow-corner tables and the platform's wire figures, with a late derate of 5%.
      - ICGx4 driving 24 registers over 35 um
      - 61
      - 323
+
+The tree is then sized to its loads: each buffer of the ungated tree and of
+the trees below the first-level gates takes the smallest buffer that keeps
+the slews of its net under 40 ps on the estimate and lets no register or
+register file clock pin below it arrive later than the median register or
+its own arrival, whichever is later. The budget above is the path of the
+latest registers, which sizing leaves as late or earlier; the early
+registers may come later, up to the median, which leaves less for the
+latency pads. On r23's placement the sizing made 298 of 480 such buffers
+smaller and every quantile of the arrivals 10 to 12 ps earlier, since the
+smaller buffers load the levels above less (r24).
 
 The 7 ps left against the estimate's 330 ps leaves no room for the builder's
 extra buffer where a net feeds both registers and gates, so the trunk must

@@ -100,18 +100,19 @@ ifneq ($(POWER_BREAKDOWN_EXCERPT),)
 endif
 
 # power estimate of a stage's database, to judge a change at the tree stage
-# or global route: the idle power check's reading with the wires estimated
-# from placement and the activities of a finished build's bench runs
-# (STAGE_POWER_SAIFS, a power folder), whose register and port names the
-# stage shares. a gauge, not the check: no limit is applied, and the share of
-# annotated pins is printed, since cells that the later stages rename or add
-# take the activity that OpenSTA propagates.
+# or global route (power/stage_groups.tcl): the idle power check's libraries
+# and the stage's constraints, wires estimated from placement, and the
+# activities of a finished build's bench runs (STAGE_POWER_SAIFS, a power
+# folder), whose register and port names the stage shares. a gauge, not the
+# check: no limit is applied, and the share of annotated pins is printed,
+# since cells that later stages rename or add take the activity that OpenSTA
+# propagates.
 STAGE_POWER_STAGE ?= 4_cts
 STAGE_POWER_SAIFS ?= $(POWER_BUILD)
 .PHONY: stage-power
 stage-power:
 	mkdir -p $(BUILD)/stage_power
 	set -o pipefail; POWER_DB=$(FLOW_RESULTS)/$(STAGE_POWER_STAGE).odb POWER_SDC=$(FLOW_RESULTS)/$(STAGE_POWER_STAGE).sdc \
-	  POWER_SPEF=none POWER_WORKLOAD_SAIF=$(STAGE_POWER_SAIFS)/workload.saif POWER_IDLE_SAIF=$(STAGE_POWER_SAIFS)/idle.saif \
-	  POWER_LIMIT_PCT=100 POWER_MIN_ANNOTATED_PCT=0 \
-	  openroad -no_init -exit power/idle_power.tcl 2>&1 | tee $(BUILD)/stage_power/$(STAGE_POWER_STAGE).log
+	  POWER_WORKLOAD_SAIF=$(STAGE_POWER_SAIFS)/workload.saif POWER_IDLE_SAIF=$(STAGE_POWER_SAIFS)/idle.saif \
+	  openroad -no_init -exit power/stage_groups.tcl 2>&1 | tee $(BUILD)/stage_power/$(STAGE_POWER_STAGE).log
+	grep -q "stage power idle     total" $(BUILD)/stage_power/$(STAGE_POWER_STAGE).log

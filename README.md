@@ -78,11 +78,13 @@ KLayout, and Python 3. The Murphi models need rumur (Debian package `rumur`).
 |---|---|
 | `make ci` | the test command of this repository, run by CI on every landing |
 | `make bench` | the testbench runs on the RTL through `signoff` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each saves its database under `build/flow` and is redone only when its inputs' content changes. `make route` ends with repair rounds in the router's session; `make eco` checks the filled layout and repairs only a real miss |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each saves its database under `build/flow` and is redone only when its inputs' content changes. `make route` ends with repair rounds in the router's session; `make eco` checks the filled layout, repairs only a real miss, then gives each cell whose paths have room its next higher threshold voltage (`make vt-swap`, one corner a session) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` (whose `rebuilt` check compares the views kept in `views/` with those just built), then the own checks below and the views' manifest (outside CI); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run |
 | `make check-clocks` | `core_clk` insertion and skew, `lane_clk` insertion, lane windows and forwarded-clock spread at SS and FF |
 | `make idle-power` | idle-to-full-load standard-cell power ratio on the final netlist |
 | `make power-breakdown` | standard-cell power at TT by class, threshold voltage and unit, and the registers that idle still clocks, on the same reading as `make idle-power`, whose totals it must reproduce (`POWER_BREAKDOWN_EXCERPT`, `POWER_BREAKDOWN_RUN` write the excerpt) |
+| `make stage-power` | standard-cell power estimate of a stage's database (`STAGE_POWER_STAGE`, `4_cts` by default) by group of cells, with the bench activities of a finished build (`STAGE_POWER_SAIFS`); a gauge for judging a change at the tree stage or global route, not the check |
+| `make vt-swap` | the threshold voltage stage alone on a routed database of the results folder (`VT_INPUT`): its extraction, the swap by setup at SS, the check at FF, which writes `5_5_vt.odb` and `vt_swaps.txt` |
 | `make scan-chains` | the chains of a database (`SCAN_DB`, `6_final.odb` by default) against the chain file that the shift simulation reads |
 | `make scan-shift` | a pattern through every scan chain of the final netlist |
 | `make hold-shift` | hold slack shift per endpoint from the tree stage's and the global routes' estimates to the routed extraction, on the build in `HOLD_SHIFT_RESULTS` |
