@@ -676,7 +676,28 @@ estimate_parasitics -placement
 # wire took a 99 ps slew at its output to 371 ps there, while the estimate of
 # the global routes saw nothing over. data nets are repaired here with a
 # margin for the routes and no wire longer than 40 um.
+# repair_design buffers a net's loads in groups and stops (RSZ-3006) where a
+# group holds a dont_touch cell's pin: in r25's placement the scan enable net
+# of lane 1's forwarded clock gate needed a buffer ahead of the gate. the
+# lane gates are released for this repair alone, with their clock outputs
+# held, so that a buffer may go ahead of their enables and nothing else of
+# theirs changes.
+set lane_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^gen_lane\[\d+\][./]u_cluster[./]u_clock_gate[./]u_icg$} [string map {\\ ""} [$inst getName]]] && [$inst isDoNotTouch]} {
+    set output [[$inst findITerm GCLK] getNet]
+    lappend lane_gates [list $inst $output [$output isDoNotTouch]]
+    $output setDoNotTouch 1
+    $inst setDoNotTouch 0
+  }
+}
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 40
+foreach entry $lane_gates {
+  lassign $entry inst output held
+  $inst setDoNotTouch 1
+  $output setDoNotTouch $held
+}
+utl::info FLW 948 "[llength $lane_gates] lane clock gates released for the slew and load repair, held again"
 
 # setup and hold at both corners
 # hold is repaired with the kit's delay cells, which the platform's dont-use
