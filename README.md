@@ -142,6 +142,19 @@ macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 `signoff/pending` lists only the planned size, which sign-off does not
 judge. Nothing is waived. What remains open or thin at release 1.0.1:
 
+- Release 1.1 (power and area recovery) is not released. Its levers are in
+  the flow since 8c92e52 and 9d68bca: hold repair with the kit's delay
+  cells, the tree's buffers sized to their loads and arrivals, and a
+  threshold voltage stage after the ECO stage. They were judged at the tree
+  stage on r23's placement (runs/r24_power_levers.rst: hold cells 7,722 to
+  3,518, the stage's power estimate 9.01 to 7.48 mW for the workload and
+  1.37 to 0.95 mW idle), and the threshold voltage stage on r23's routed
+  layout measured 8.5067 / 1.0928 mW (12.85%). No full run of the flow
+  with them has finished yet (run r25, runs/README.rst), so the release's
+  figures below are still r23's, and the views in `views/` are r23's; the
+  next build of the flow differs from them, so its `rebuilt` check and
+  `make check-manifest` fail until the views of a release 1.1 run are kept.
+
 - Two builds of one commit: r20 and r21 (6cb450c) differed from the route
   stage's first repair round on, by up to 1.7 ps in clock arrivals, 1.0 ps
   in hold and a few vias (runs/r22_builds_compared.rst). The round was
