@@ -1,0 +1,77 @@
+r25: the release 1.1 flow from a clean checkout
+===============================================
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` of 8c92e52, the first
+commit with the power levers of r24, in a fresh clone with an empty build
+folder, on a machine with 15 cores and 47 GB.
+
+Start and restart
+-----------------
+
+The run started at 10:21:09 UTC on 2026-12-27 and stopped in the tree stage
+at 10:49:31:
+
+::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'gen_lane\[1\].u_cluster.u_clock_gate.u_icg/SE' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net12516
+
+The tree stage's slew and load repair wanted a buffer ahead of lane 1's
+forwarded clock gate on the scan enable net, and the gate is dont_touch so
+that timing repair leaves the lane windows alone. r23 and the trials of r24
+had not met it, because r25's placement differs from r23's: its global
+placement ran 880 iterations to r23's 661 and ended at an HPWL of 401.3
+against 400.0 (millions of database units), with synthesis byte-equal to
+r23's apart from the source paths. The one input of the stages before it
+that changed is the R libraries, read at both corners since 8c92e52 (their
+cells barred). The first difference is in the floorplan stage's timing
+repair, which resized 473 cells (273 up, 200 to another threshold) where
+r23's resized 472 (272 up, 200), with the same worst slack (-47.271 ps)
+and total negative slack; the placement follows from there. Which of the
+R libraries' effects makes the resizer take the one more step was not
+found. 9d68bca releases the lane gates for that repair alone, with
+their clock outputs held, and the run went on from the tree stage at
+10:53:16 with 9d68bca (synthesis and placement kept, as their inputs had
+not changed).
+
+Tree stage and global route
+---------------------------
+
+::
+
+   [INFO FLW-0947] 475 buffers of the ungated gated trees sized against a median arrival of 325.9 ps in 47 estimates: 30 BUFx24_ASAP7_75t_L to BUFx2_ASAP7_75t_L, 18 BUFx24_ASAP7_75t_L to BUFx3_ASAP7_75t_L, 183 BUFx24_ASAP7_75t_L to BUFx6f_ASAP7_75t_L, ...
+   [INFO FLW-0938] 338 leaf nets padded, 336 delay buffers. core_clk arrivals 280.5 / 286.6 / 315.8 / 348.6 / 352.2 ps (min, 1%, median, 99%, max)
+   [INFO FLW-0948] 4 lane clock gates released for the slew and load repair, held again
+   [INFO RSZ-0032] Inserted 3413 hold buffers.
+   [INFO FLW-0940] global route, pass 1: 210 hold endpoints under the margin, 209 mended with buffer chains
+   [INFO FLW-0941] global route: 422 cells added or resized
+
+The global route stage read hold -14.80 ps and setup -54.96 ps on the
+global routes before its repairs, and +7.05 ps and +8.46 ps after them,
+with no overflow (24.46% of the resources used).
+
+.. list-table:: Cells and hold cells by stage (counted in each database)
+   :header-rows: 1
+
+   * - stage
+     - r21 (release 1.0)
+     - r25
+   * - tree stage: cells, resizer hold cells
+     - 108,078; 7,722 BUFx2
+     - 103,433; 3,413 HB4xp67
+   * - global route: cells, chain cells
+     - 109,108; 959 HB1xp67
+     - 103,759; 209 HB4xp67
+   * - final layout: cells, chain cells
+     - 109,838; 1,679 HB1xp67
+     - not reached
+
+``make stage-power`` on r25's ``4_cts.odb`` with r23's bench activities
+(99.2% of the pins annotated): workload 7.434 mW, idle 0.863 mW (11.60%);
+r23's tree stage on the same reading: 9.007 and 1.369 mW.
+
+Route stage and later
+---------------------
+
+The detailed route started at 11:39. It had not finished when this record
+was written; the run goes on in the next session from its saved databases.
