@@ -176,7 +176,21 @@ L, 3,987 SL to R, 93,483 L to R) in 45 minutes on 2 threads; worst slacks
 before and after, SS: setup +3.05 / +3.05 ps (the lane pins), hold +12.39
 ps; FF: setup +11.89 / +11.90 ps, hold +0.26 / +10.20 ps; no slew or
 capacitance miss. The idle power check with the R libraries read measured
-8.5067 / 1.0928 mW (12.85%) on it, as the study did on r21.
+8.5067 / 1.0928 mW (12.85%) on it, as the study did on r21. The same
+reading with only the R buffers' library, as the check read before, failed
+(``75854 standard cells have no power model, first _094419_
+(XNOR2x2_ASAP7_75t_R)``), and read with every R library on r21's and r23's
+final layouts it gives their figures unchanged (8.8612 / 1.2942 mW and
+8.8609 / 1.2942 mW, 14.61%).
+
+The swapped database then went through the flow's final stage (fill, final
+report, and the GDS merge with the R GDS: ``No orphan cells in the final
+layout``) and two own checks on its netlist: ``make scan-shift`` (the kit's
+R models added to the Icarus cells: ``SCAN-SHIFT PASS``) and ``make
+idle-power`` with the bench rebuilt on that netlist (``cells_R.v`` added to
+the Verilator build; new bench activities): 8.5067 / 1.0928 mW, 12.85%,
+``IDLE POWER PASS``. Sign-off was not run on it: a run beside r25's
+detailed route risked the memory that the route needs.
 
 Global route of g. On the global routes' estimate the stage read hold
 -12.38 ps and setup -41.07 ps before its repairs (r23: -13.94 and -48.08
