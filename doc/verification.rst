@@ -563,8 +563,14 @@ keeps a closed gate's tree still. Each run writes a SAIF file over a window:
 four lines of the second workload frame, or eight idle lines with no APB
 access and no HS burst. OpenSTA reads both at the typical corner with the
 layout's parasitics and leaves the register file macros out of both sums.
-The check fails above 15%, or when either file annotates fewer than 95% of
-the pins.
+It reads the TT libraries of all three thresholds, since the threshold
+voltage stage gives the layout R cells; until 8c92e52 it read only the R
+buffers' library beside the L and SL ones. The check fails above 15%, when
+either file annotates fewer than 95% of the pins, when the report lacks a
+figure, or when a standard cell other than fill, decap and tap cells has no
+power model, which would count as zero: the reading as it was before
+8c92e52 failed so on a layout with R cells (75,854 cells without a model,
+runs/r24_power_levers.rst).
 
 Scan shift
 ^^^^^^^^^^
@@ -582,8 +588,9 @@ the resets inactive and the three clocks at 100 MHz. Every chain takes a
 walking one through as many zeros as it has flops, followed by 256 bits of
 PRBS31, and ``scan_out`` must return each bit exactly one chain length later,
 inverted where the chain file says so. A wrong or unknown bit, or a chain
-missing from the chain file, fails the run. The cells are the kit's RVT models
-renamed to the L and SL cells, with 20 ps from clock to flop output, because
+missing from the chain file, fails the run. The cells are the kit's RVT models,
+as they are for the R cells and renamed to the L and SL cells, with 20 ps
+from clock to flop output, because
 the clock tree has no delay in this simulation and would otherwise race the
 chains. A run takes about 4.5 minutes. A netlist with the SI of one flop of
 chain 3 tied to 0 failed with 134 wrong bits on that chain alone.
