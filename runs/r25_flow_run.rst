@@ -70,8 +70,26 @@ with no overflow (24.46% of the resources used).
 (99.2% of the pins annotated): workload 7.434 mW, idle 0.863 mW (11.60%);
 r23's tree stage on the same reading: 9.007 and 1.369 mW.
 
-Route stage and later
----------------------
+Route stage
+-----------
 
-The detailed route started at 11:39. It had not finished when this record
-was written; the run goes on in the next session from its saved databases.
+The detailed route started at 11:39 and wrote ``5_2_route_eco1.odb`` at
+13:12:57 with no violation (32,415 in the first iteration, 0 after the
+sixth; r23: 32,025 and 0). The repair rounds then read, on the extraction:
+
+::
+
+   [INFO FLW-0959] worst setup slack 31.75 ps, worst hold slack 4.52 ps, 42 slew misses
+   [INFO FLW-0952] 112 hold endpoints under 8 ps, 112 mended with buffer chains
+   [INFO FLW-0958] route repair round 1: 120 cells changed, 580 nets without wires after the global route, detailed route in the router's session
+   [INFO FLW-0959] worst setup slack 22.64 ps, worst hold slack 7.40 ps, 4 slew misses
+   [INFO FLW-0952] 3 hold endpoints under 8 ps, 3 mended with buffer chains
+   [INFO FLW-0958] route repair round 2: 3 cells changed, 13 nets without wires after the global route, detailed route in the router's session
+
+r23's first round changed 728 cells and routed 3,118 nets again. The
+first round's detailed route ended with no violation (2 after the fourth
+iteration, 0 after the fifth). The second round's detailed route was under
+way when this record was written (14:08 UTC), and the ECO stage, the
+threshold voltage stage, the final stage, the views and sign-off had not
+run; the session's stop ends the run, and the next session goes on from
+its saved databases (``5_2_route_eco2.odb`` and before).
