@@ -76,7 +76,19 @@ proc eco_repair {setup_margin hold_margin} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
+  # the slew and load repair runs with test_mode free. the flow's
+  # constraints hold test_mode at 0, and the resizer repairs no net that a
+  # case analysis holds constant, while the slew check still counts such a
+  # net's pins: in r25's placement an INVx1 after test_mode's port buffer
+  # drove three AO21 inputs 184 um apart (446 to 459 ps at SS against the
+  # 320 ps limit), which no stage repaired, and the four pins kept the
+  # route stage's repair rounds going. with test_mode free, the same repair
+  # on that database buffered the two nets (5 buffers, 2 cells resized) and
+  # left no slew miss. the case analysis is set again before the timing
+  # repairs, which judge the functional mode.
+  unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
   # the setup repair runs only where a setup slack is under the margin: the
   # trial moves that it takes back leave their nets without wires
   if {[sta::worst_slack -max] < $setup_margin} {
