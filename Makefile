@@ -13,7 +13,7 @@ PYTHON ?= python3
 -include model/murphi/model.mk
 -include sim/scan_shift/scan_shift.mk
 
-.PHONY: help ci ci-function ci-scan scan-chains check-slvt reset-x bench model-test picture signoff views view-files pin-table views-excerpt check-outline release-excerpts views-commit check-manifest compare-builds
+.PHONY: help ci ci-function ci-scan scan-chains check-slvt own-checks reset-x bench model-test picture signoff views view-files pin-table views-excerpt check-outline release-excerpts views-commit check-manifest compare-builds
 
 help:
 	@echo "make ci         checks that run on every landing"
@@ -94,11 +94,27 @@ signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory view-files || { echo "view-files FAILED"; status=1; }; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff_run.log || status=1; \
-	for check in check-clocks idle-power scan-chains scan-shift reset-x check-manifest; do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(FLOW_RESULTS)/6_final.odb || { echo "check-slvt FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_run.log || status=1; \
+	exit $$status
+
+# the own checks on the final layout, side by side, each into its own log
+# (build/own_checks), shown in order once all have ended; the target fails if
+# any of them did
+OWN_CHECKS := check-clocks idle-power scan-chains scan-shift reset-x check-manifest check-slvt
+own-checks:
+	rm -rf $(BUILD)/own_checks
+	mkdir -p $(BUILD)/own_checks
+	for check in $(OWN_CHECKS); do \
+	  { $(MAKE) --no-print-directory $$check SLVT_DB=$(FLOW_RESULTS)/6_final.odb > $(BUILD)/own_checks/$$check.log 2>&1; \
+	    echo $$? > $(BUILD)/own_checks/$$check.status; } & \
+	done; \
+	wait; \
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  cat $(BUILD)/own_checks/$$check.log; \
+	  test "$$(cat $(BUILD)/own_checks/$$check.status 2>/dev/null)" = 0 || { echo "$$check FAILED"; status=1; }; \
+	done; \
 	exit $$status
 
 # the released die against the outline fixed at RTL freeze (d8c885f)
@@ -142,34 +158,52 @@ view-files:
 	$(SCAN_SETTINGS) $(PYTHON) flow/scripts/chain_view.py --chains $(VIEW_RESULTS)/scan_chains.txt \
 	  --source "$(VIEW_SOURCE)" --output $(VIEW_DIR)/whanganui_ssm_scan_chains.txt
 	cp $(VIEW_SPEF) $(VIEW_DIR)/whanganui_ssm.spef
+	# the two corners are built side by side (a session each, as before), each
+	# into its own log, and the logs are shown in order once both have ended
+	pids=""; \
 	for corner in slow fast; do \
-	  $(VIEW_ENV) CONSTRAINTS_DIR=$(CURDIR)/constraints VIEW_CORNER=$$corner \
-	    VIEW_SDC=$(CURDIR)/constraints/func.sdc VIEW_DIR=$(abspath $(VIEW_DIR)) \
-	    openroad -no_init -exit flow/scripts/views.tcl || exit 1; \
-	  for mode in func shift; do \
-	    log=$(VIEW_WORK)/handoff_$${mode}_$$corner.log; \
-	    $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc \
-	      VIEW_HANDOFF_SDC=$(VIEW_DIR)/whanganui_ssm_$${mode}_$$corner.sdc \
-	      VIEW_SLACKS=$(VIEW_WORK)/$${mode}_$$corner.slacks \
-	      openroad -no_init -exit flow/scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
-	    tail -n 1 $$log; \
-	  done; \
-	done
+	  { $(VIEW_ENV) CONSTRAINTS_DIR=$(CURDIR)/constraints VIEW_CORNER=$$corner \
+	      VIEW_SDC=$(CURDIR)/constraints/func.sdc VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	      openroad -no_init -exit flow/scripts/views.tcl > $(VIEW_WORK)/views_$$corner.log 2>&1 \
+	      || { tail -n 20 $(VIEW_WORK)/views_$$corner.log; exit 1; }; \
+	    for mode in func shift; do \
+	      log=$(VIEW_WORK)/handoff_$${mode}_$$corner.log; \
+	      $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	        VIEW_HANDOFF_SDC=$(VIEW_DIR)/whanganui_ssm_$${mode}_$$corner.sdc \
+	        VIEW_SLACKS=$(VIEW_WORK)/$${mode}_$$corner.slacks \
+	        openroad -no_init -exit flow/scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	      tail -n 1 $$log; \
+	    done; } > $(VIEW_WORK)/corner_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
 	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(VIEW_WORK)/corner_slow.log $(VIEW_WORK)/corner_fast.log; \
+	test $$status -eq 0 || { echo "view-files: a corner's views failed"; exit 1; }
+	# the checks of the views, side by side, each into its own log
+	pids=""; \
 	for corner in slow fast; do \
 	  for mode in func shift; do \
-	    log=$(VIEW_WORK)/check_$${mode}_$$corner.log; \
 	    FLOW_VARIABLES=$(VIEW_VARIABLES) VIEW_CORNER=$$corner VIEW_NETLIST=$(VIEW_DIR)/whanganui_ssm.v \
 	      VIEW_SPEF=$(VIEW_DIR)/whanganui_ssm.spef VIEW_HANDOFF_SDC=$(VIEW_DIR)/whanganui_ssm_$${mode}_$$corner.sdc \
 	      VIEW_SLACKS=$(VIEW_WORK)/$${mode}_$$corner.slacks \
-	      sta -no_init -no_splash -exit flow/scripts/handoff_sdc_check.tcl > $$log 2>&1 || status=1; \
-	    tail -n 8 $$log; \
+	      sta -no_init -no_splash -exit flow/scripts/handoff_sdc_check.tcl > $(VIEW_WORK)/check_$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
 	  done; \
 	done; \
 	$(SCAN_SETTINGS) SCAN_CHAIN_FILE=$(abspath $(VIEW_DIR))/whanganui_ssm_scan_chains.txt \
-	  openroad -no_init -exit -db $(VIEW_DB) flow/scripts/check_scan.tcl > $(VIEW_WORK)/check_chains.log 2>&1 || status=1; \
+	  openroad -no_init -exit -db $(VIEW_DB) flow/scripts/check_scan.tcl > $(VIEW_WORK)/check_chains.log 2>&1 & \
+	pids="$$pids $$!"; \
+	$(PIN_TABLE_ENV) openroad -no_init -exit flow/scripts/pin_table.tcl > $(VIEW_WORK)/pin_table.log 2>&1 & \
+	pids="$$pids $$!"; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    tail -n 8 $(VIEW_WORK)/check_$${mode}_$$corner.log; \
+	  done; \
+	done; \
 	grep "^check_scan: " $(VIEW_WORK)/check_chains.log || { tail -n 5 $(VIEW_WORK)/check_chains.log; status=1; }; \
-	$(PIN_TABLE_ENV) openroad -no_init -exit flow/scripts/pin_table.tcl > $(VIEW_WORK)/pin_table.log 2>&1 || status=1; \
 	grep -E "^(PIN ORDER|pin_table:)" $(VIEW_WORK)/pin_table.log || { tail -n 5 $(VIEW_WORK)/pin_table.log; status=1; }; \
 	$(PYTHON) flow/scripts/check_views.py --lef $(VIEW_DIR)/whanganui_ssm.lef \
 	  --liberty $(VIEW_DIR)/whanganui_ssm_slow.lib --liberty $(VIEW_DIR)/whanganui_ssm_fast.lib \

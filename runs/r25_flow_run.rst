@@ -89,7 +89,43 @@ sixth; r23: 32,025 and 0). The repair rounds then read, on the extraction:
 r23's first round changed 728 cells and routed 3,118 nets again. The
 first round's detailed route ended with no violation (2 after the fourth
 iteration, 0 after the fifth). The second round's detailed route was under
-way when this record was written (14:08 UTC), and the ECO stage, the
-threshold voltage stage, the final stage, the views and sign-off had not
-run; the session's stop ends the run, and the next session goes on from
-its saved databases (``5_2_route_eco2.odb`` and before).
+way at the session's stop (14:40 UTC), which ended the run.
+
+Second restart: a test_mode net that no stage repaired
+------------------------------------------------------
+
+Round 1's slew and load repair left 4 of the 42 slew misses, and round 2's
+repaired none of them (``Nets repaired 0``), so round 2 ran only because
+of those 4 pins and its 3 hold chains were on endpoints at +7.40 ps and
+more. A session on ``5_2_route_eco2.odb`` with its extraction (the ECO
+stage's constraints) read the 4 misses, all at SS on one net:
+
+::
+
+   Pin                                    Limit    Slew   Slack
+   _097104_/A1                           320.00  459.49 -139.49 (VIOLATED)
+   _105534_/A1                           320.00  457.10 -137.10 (VIOLATED)
+   _150156_/A1                           320.00  446.67 -126.67 (VIOLATED)
+   _097102_/Y                            320.00  446.50 -126.50 (VIOLATED)
+
+``_097102_`` is an INVx1 after the port buffer of ``test_mode``
+(``scan_port_buf_20``), and it drives three AO21 inputs at 28.7 to 142.1
+um in x and 151.5 to 222.2 um in y, 184 um of half-perimeter, unbuffered
+since the placement (the same net in r23's placement spans 139 um, and
+stayed unbuffered to its final layout). The flow's constraints hold
+``test_mode`` at 0, and the resizer repairs no net that a case analysis
+holds constant, while the slew check counts its pins. With the case
+analysis lifted for the repair alone, the same repair on that database
+buffered the two nets of the cone (5 buffers, 2 cells resized) and left
+no slew miss. Left as they were, the pins would have started every later
+repair round and the ECO stage's repairs, where any change ends in a
+detailed route from no wires (2 h 31 min in r12). Whether sign-off counts
+the slew of a net that its modes hold constant was not tried.
+
+6b1fcb5 lifts the case analysis on ``test_mode`` around the slew and load
+repair of the route stage's rounds and of the ECO stage, and sets it again
+before the timing repairs. The run was restarted with it from the global
+route (15:01:56), the first stage that reads the changed script: global
+route gave the same guides as before (``route.guide`` byte-equal; the
+database differs in bytes, as between r20 and r21), and the detailed route
+started at 15:13.

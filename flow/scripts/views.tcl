@@ -11,12 +11,27 @@ foreach file $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]
 read_db $::env(VIEW_DB)
 
 # constraints of the built tree
-# the driving cell of the ports is taken off, because the timing model would
-# count it into every arc and the SoC times its own drivers
+# the constraints' driving cell of the inputs is left out, because the
+# timing model would count it into every arc from an input, the clock's
+# included, and the SoC times its own drivers. set_drive 0 after it, as
+# before, did not take it off: OpenSTA keeps a driving cell beside a drive
+# resistance, and a port behind BUFx2 read the same delay and slew with and
+# without it. so set_driving_cell does nothing while the constraints are
+# read, and the count of the commands skipped is checked.
+set ::views_driving_cells 0
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {
+  incr ::views_driving_cells
+}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+if {$::views_driving_cells == 0} {
+  error "views: no set_driving_cell in $::env(VIEW_SDC) to leave out; check the constraints"
+}
+puts "views: $::views_driving_cells set_driving_cell commands of the constraints left out"
 set_propagated_clock [all_clocks]
-set_drive 0 [all_inputs]
 
 if {[file exists $::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
