@@ -26,7 +26,8 @@ PLACE_INPUTS = $(FLOW_STAMPS)/global_place
 CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/cts.mk $(addprefix $(FLOW_DIR)/scripts/,clock_tree.tcl clock_tree_repair.tcl scan_order.tcl hold_mend.tcl)
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/route.mk $(addprefix $(FLOW_DIR)/scripts/,global_route_hold.tcl eco_repairs.tcl hold_mend.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl eco_repairs.tcl eco_extract.tcl hold_mend.tcl)
-ECO_INPUTS = $(FLOW_STAMPS)/route $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco.tcl eco_repairs.tcl hold_mend.tcl vt_swap.tcl)
+FILL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/fill.mk
+ECO_INPUTS = $(FLOW_STAMPS)/fill $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco.tcl eco_repairs.tcl hold_mend.tcl vt_swap.tcl)
 FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/pdn.tcl
 
 .PHONY: flow-inputs-changed
@@ -59,14 +60,19 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/global_rou
 # the detailed route ends with repair rounds in its own session
 # (route_eco.tcl), set here on the stage's own command line so that the
 # variable belongs to this stage alone
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
-	$(ORFS) do-5_2_route do-5_3_fillcell POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/scripts/route_eco.tcl
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
+	$(ORFS) do-5_2_route POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/scripts/route_eco.tcl
+
+# filler cells of every threshold voltage (fill.mk)
+include $(FLOW_DIR)/fill.mk
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/fill
+	$(ORFS) do-5_3_fillcell FILL_CELLS="$(FILL_CELLS_ALL)"
 
 # last fixes on the routed database, which the final stage reads as 5_route.
 # the script runs from the flow's folder, as the flow's own scripts do, since
 # the variables file names the scripts relative to it
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
-	$(ORFS) vars
+	$(ORFS) vars FILL_CELLS="$(FILL_CELLS_ALL)"
 	cd $(FLOW_HOME) && FLOW_VARIABLES=$(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl \
 	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_3_fillcell.spef \
 	  openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/eco_extract.tcl \
