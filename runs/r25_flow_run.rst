@@ -129,3 +129,55 @@ route (15:01:56), the first stage that reads the changed script: global
 route gave the same guides as before (``route.guide`` byte-equal; the
 database differs in bytes, as between r20 and r21), and the detailed route
 started at 15:13.
+
+Detailed route and repair rounds of the second start
+----------------------------------------------------
+
+The detailed route ended with no violation (32,415 in the first iteration,
+3,583, 2,159, 50, 1, 1 and 0 after the next ones, as in the first start),
+and ``5_2_route_eco1.odb`` is byte-equal to the first start's, so the
+detailed route repeats exactly from the same global routes. The rounds:
+
+::
+
+   [INFO FLW-0959] worst setup slack 31.75 ps, worst hold slack 4.52 ps, 42 slew misses
+   [INFO RSZ-0034] Found 9 slew violations.
+   [INFO RSZ-0038] Inserted 13 buffers in 9 nets.
+   [INFO FLW-0952] 112 hold endpoints under 8 ps, 112 mended with buffer chains
+   [INFO FLW-0958] route repair round 1: 127 cells changed, 620 nets without wires after the global route, detailed route in the router's session
+   [INFO FLW-0959] worst setup slack 22.45 ps, worst hold slack 7.97 ps, 0 slew misses
+   [INFO FLW-0957] route repair round 2: no setup, hold or slew miss, nothing to change
+
+Round 1 changed 7 cells more than in the first start (the two test_mode
+nets), its route ended with no violation, and round 2 found nothing to
+repair, so the stage ended at 16:56, 1 h 43 min after the detailed route's
+start (the first start's second round alone took about 50 minutes).
+
+Third start: filler cells of the R threshold
+--------------------------------------------
+
+The filler step then stopped:
+
+::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The layout held 15 R cells: 5 NOR2x1p5_ASAP7_75t_R since the floorplan
+stage (6 there; none in the synthesized netlist), and 10 cells of the
+route stage's round 1 (8 BUFx24, a BUFx6f and the INVx2 that the
+test_mode net's driver became). The flow's floorplan script and its
+detailed route session set no dont_use list, so their repairs take R
+cells, and the cells that the platform bars (NOR2x1p5 matches
+``*x1p*``) as well; r23 read no R library and so had none. The platform's
+filler list holds the L and SL fillers only. f11f377 gives the filler step
+and the ECO stage's filler pass the filler and decap cells of all three
+thresholds (``flow/fill.mk``), and makes the filler step a target of its
+own after the detailed route, so the run went on from the filler step at
+17:08 with the routed database kept. The filler step placed 124,244
+filler instances. The ECO stage found nothing to repair:
+
+::
+
+   [INFO FLW-0962] 136 lane pin cells, 68 set to SLVT, all dont_touch
+   [INFO FLW-0959] worst setup slack 22.45 ps, worst hold slack 7.97 ps, 0 slew misses
+   [INFO FLW-0954] no setup, hold or slew miss on the extraction: nothing to repair
