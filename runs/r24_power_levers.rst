@@ -189,8 +189,16 @@ layout``) and two own checks on its netlist: ``make scan-shift`` (the kit's
 R models added to the Icarus cells: ``SCAN-SHIFT PASS``) and ``make
 idle-power`` with the bench rebuilt on that netlist (``cells_R.v`` added to
 the Verilator build; new bench activities): 8.5067 / 1.0928 mW, 12.85%,
-``IDLE POWER PASS``. Sign-off was not run on it: a run beside r25's
-detailed route risked the memory that the route needs.
+``IDLE POWER PASS``. Sign-off was not run on it then: a run beside r25's
+detailed route risked the memory that the route needs. It ran the next
+day (``signoff run --only`` in two parts, 2026-12-27 17:09 and 17:16 UTC,
+with that worktree's configuration, own output folders): placement, LVS,
+DRC (74 of 368 windows, the tool's default draw), structure, equivalence,
+electrical, slack, gate-level simulation, power and clocks all passed on
+the swapped layout, whose L and SL fillers stand beside R cells; sign-off's
+figures there were setup +3.04 ps and hold +10.20 ps (the stage's own
+readings: +3.05 and +10.20 ps) and 51.967 mW at its power corner (r23:
+52.2995). The other checks were not run on it.
 
 Global route of g. On the global routes' estimate the stage read hold
 -12.38 ps and setup -41.07 ps before its repairs (r23: -13.94 and -48.08
