@@ -190,7 +190,7 @@ R models added to the Icarus cells: ``SCAN-SHIFT PASS``) and ``make
 idle-power`` with the bench rebuilt on that netlist (``cells_R.v`` added to
 the Verilator build; new bench activities): 8.5067 / 1.0928 mW, 12.85%,
 ``IDLE POWER PASS``. Sign-off was not run on it then: a run beside r25's
-detailed route risked the memory that the route needs. It ran the next
+detailed route risked the memory that the route needs. It ran later that
 day (``signoff run --only`` in two parts, 2026-12-27 17:09 and 17:16 UTC,
 with that worktree's configuration, own output folders): placement, LVS,
 DRC (74 of 368 windows, the tool's default draw), structure, equivalence,
