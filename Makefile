@@ -100,14 +100,15 @@ signoff: final
 
 # the own checks on the final layout, side by side, each into its own log
 # (build/own_checks), shown in order once all have ended; the target fails if
-# any of them did
+# any of them did, or left no status (the recipe's shell stops at a failing
+# command, so the status is written from an if)
 OWN_CHECKS := check-clocks idle-power scan-chains scan-shift reset-x check-manifest check-slvt
 own-checks:
 	rm -rf $(BUILD)/own_checks
 	mkdir -p $(BUILD)/own_checks
 	for check in $(OWN_CHECKS); do \
-	  { $(MAKE) --no-print-directory $$check SLVT_DB=$(FLOW_RESULTS)/6_final.odb > $(BUILD)/own_checks/$$check.log 2>&1; \
-	    echo $$? > $(BUILD)/own_checks/$$check.status; } & \
+	  { if $(MAKE) --no-print-directory $$check SLVT_DB=$(FLOW_RESULTS)/6_final.odb > $(BUILD)/own_checks/$$check.log 2>&1; \
+	    then echo 0; else echo 1; fi > $(BUILD)/own_checks/$$check.status; } & \
 	done; \
 	wait; \
 	status=0; \
