@@ -1,17 +1,17 @@
 name,figure,value
 whanganui_ssm,bench_groups_per_valid_cycle,1
 whanganui_ssm,bench_lane_bits_per_cycle,64
-whanganui_ssm,cell_area_um2,15717.7
+whanganui_ssm,cell_area_um2,15313.1
 whanganui_ssm,core_area_um2,33126.2
 whanganui_ssm,die_area_um2,33933.8
 whanganui_ssm,excepted_endpoints,834
 whanganui_ssm,exceptions,23
-whanganui_ssm,hold_slack_ns,0.000257
+whanganui_ssm,hold_slack_ns,0.007022
 whanganui_ssm,max_delays_ns,1.176
 whanganui_ssm,multicycles,-1
 whanganui_ssm,period_ns,1.176
-whanganui_ssm,power_mw,52.2995
-whanganui_ssm,setup_slack_ns,0.003031
+whanganui_ssm,power_mw,50.3241
+whanganui_ssm,setup_slack_ns,0.005236
 whanganui_ssm,synth_cells,96922
-whanganui_ssm,timed_endpoints,78129
-whanganui_ssm,wire_length_um,638645
+whanganui_ssm,timed_endpoints,78063
+whanganui_ssm,wire_length_um,633282

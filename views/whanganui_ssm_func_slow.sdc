@@ -51,81 +51,81 @@ set_load 15 [get_ports phy_lane*]
 set_propagated_clock [all_clocks]
 
 # encoder link, west edge
-# core_clk reaches gen_slice[0].u_slice.u_size_fifo.storage[92][1]_reg/CLK, the register nearest its mean arrival
-# (268.909 ps), 242.802 ps early and 295.015 ps late
-set_input_delay -clock core_clk -max 825.015 [get_ports {enc_valid* enc_data* enc_size*}]
-set_input_delay -clock core_clk -min 242.802 [get_ports {enc_valid* enc_data* enc_size*}]
-set_output_delay -clock core_clk -max 234.985 [get_ports enc_ready*]
-set_output_delay -clock core_clk -min -242.802 [get_ports enc_ready*]
+# core_clk reaches u_lane_fifo.gen_entry[2].entry_q[5]_reg/CLK, the register nearest its mean arrival
+# (263.493 ps), 239.495 ps early and 287.490 ps late
+set_input_delay -clock core_clk -max 817.490 [get_ports {enc_valid* enc_data* enc_size*}]
+set_input_delay -clock core_clk -min 239.495 [get_ports {enc_valid* enc_data* enc_size*}]
+set_output_delay -clock core_clk -max 242.510 [get_ports enc_ready*]
+set_output_delay -clock core_clk -min -239.495 [get_ports enc_ready*]
 
 # display strobes and interrupt, north edge
-set_input_delay -clock core_clk -max 885.015 [get_ports disp_*]
-set_input_delay -clock core_clk -min 242.802 [get_ports disp_*]
-set_output_delay -clock core_clk -max 294.985 [get_ports irq]
-set_output_delay -clock core_clk -min -242.802 [get_ports irq]
+set_input_delay -clock core_clk -max 877.490 [get_ports disp_*]
+set_input_delay -clock core_clk -min 239.495 [get_ports disp_*]
+set_output_delay -clock core_clk -max 302.510 [get_ports irq]
+set_output_delay -clock core_clk -min -239.495 [get_ports irq]
 
 # apb, north edge
-# apb_clk reaches u_apb_reset_sync.stage1_reg/CLK, the register nearest its mean arrival
-# (225.557 ps), 207.444 ps early and 240.355 ps late
-set_input_delay -clock apb_clk -max 4240.355 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay -clock apb_clk -min 207.444 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay -clock apb_clk -max 3759.645 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock apb_clk -min -207.444 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+# apb_clk reaches u_config.u_status_req_to_apb.stage1_reg/CLK, the register nearest its mean arrival
+# (224.098 ps), 207.410 ps early and 240.669 ps late
+set_input_delay -clock apb_clk -max 4240.669 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay -clock apb_clk -min 207.410 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay -clock apb_clk -max 3759.331 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay -clock apb_clk -min -207.410 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # scan ports, north edge
 # nothing samples the chains in functional use. each chain's ports get the
 # strobe budget of their edge on the chain's clock, so none is unconstrained.
-# lane_clk reaches u_lane_fifo.read_gray[3]_reg/CLK, the register nearest its mean arrival
-# (161.784 ps), 147.957 ps early and 175.604 ps late
-set_input_delay -clock core_clk -max 885.015 [get_ports {scan_in[0]}]
-set_input_delay -clock core_clk -min 242.802 [get_ports {scan_in[0]}]
-set_output_delay -clock core_clk -max 294.985 [get_ports {scan_out[0]}]
-set_output_delay -clock core_clk -min -242.802 [get_ports {scan_out[0]}]
+# lane_clk reaches u_lane_fifo.u_write_sync.stage1[3]_reg/CLK, the register nearest its mean arrival
+# (151.336 ps), 138.472 ps early and 164.116 ps late
+set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[0]}]
+set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[0]}]
+set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[0]}]
+set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[0]}]
 
-set_input_delay -clock core_clk -max 885.015 [get_ports {scan_in[1]}]
-set_input_delay -clock core_clk -min 242.802 [get_ports {scan_in[1]}]
-set_output_delay -clock core_clk -max 294.985 [get_ports {scan_out[1]}]
-set_output_delay -clock core_clk -min -242.802 [get_ports {scan_out[1]}]
+set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[1]}]
+set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[1]}]
+set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[1]}]
+set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[1]}]
 
-set_input_delay -clock core_clk -max 885.015 [get_ports {scan_in[2]}]
-set_input_delay -clock core_clk -min 242.802 [get_ports {scan_in[2]}]
-set_output_delay -clock core_clk -max 294.985 [get_ports {scan_out[2]}]
-set_output_delay -clock core_clk -min -242.802 [get_ports {scan_out[2]}]
+set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[2]}]
+set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[2]}]
+set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[2]}]
+set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[2]}]
 
-set_input_delay -clock core_clk -max 885.015 [get_ports {scan_in[3]}]
-set_input_delay -clock core_clk -min 242.802 [get_ports {scan_in[3]}]
-set_output_delay -clock core_clk -max 294.985 [get_ports {scan_out[3]}]
-set_output_delay -clock core_clk -min -242.802 [get_ports {scan_out[3]}]
+set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[3]}]
+set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[3]}]
+set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[3]}]
+set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[3]}]
 
-set_input_delay -clock core_clk -max 885.015 [get_ports {scan_in[4]}]
-set_input_delay -clock core_clk -min 242.802 [get_ports {scan_in[4]}]
-set_output_delay -clock core_clk -max 294.985 [get_ports {scan_out[4]}]
-set_output_delay -clock core_clk -min -242.802 [get_ports {scan_out[4]}]
+set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[4]}]
+set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[4]}]
+set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[4]}]
+set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[4]}]
 
-set_input_delay -clock core_clk -max 885.015 [get_ports {scan_in[5]}]
-set_input_delay -clock core_clk -min 242.802 [get_ports {scan_in[5]}]
-set_output_delay -clock core_clk -max 294.985 [get_ports {scan_out[5]}]
-set_output_delay -clock core_clk -min -242.802 [get_ports {scan_out[5]}]
+set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[5]}]
+set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[5]}]
+set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[5]}]
+set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[5]}]
 
-set_input_delay -clock core_clk -max 885.015 [get_ports {scan_in[6]}]
-set_input_delay -clock core_clk -min 242.802 [get_ports {scan_in[6]}]
-set_output_delay -clock core_clk -max 294.985 [get_ports {scan_out[6]}]
-set_output_delay -clock core_clk -min -242.802 [get_ports {scan_out[6]}]
+set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[6]}]
+set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[6]}]
+set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[6]}]
+set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[6]}]
 
-set_input_delay -clock core_clk -max 885.015 [get_ports {scan_in[7]}]
-set_input_delay -clock core_clk -min 242.802 [get_ports {scan_in[7]}]
-set_output_delay -clock core_clk -max 294.985 [get_ports {scan_out[7]}]
-set_output_delay -clock core_clk -min -242.802 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[7]}]
+set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[7]}]
+set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[7]}]
+set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[7]}]
 
-set_input_delay -clock lane_clk -max 765.604 [get_ports {scan_in[8]}]
-set_input_delay -clock lane_clk -min 147.957 [get_ports {scan_in[8]}]
-set_output_delay -clock lane_clk -max 414.396 [get_ports {scan_out[8]}]
-set_output_delay -clock lane_clk -min -147.957 [get_ports {scan_out[8]}]
+set_input_delay -clock lane_clk -max 754.116 [get_ports {scan_in[8]}]
+set_input_delay -clock lane_clk -min 138.472 [get_ports {scan_in[8]}]
+set_output_delay -clock lane_clk -max 425.884 [get_ports {scan_out[8]}]
+set_output_delay -clock lane_clk -min -138.472 [get_ports {scan_out[8]}]
 
-set_input_delay -clock apb_clk -max 830.355 [get_ports {scan_in[9]}]
-set_input_delay -clock apb_clk -min 207.444 [get_ports {scan_in[9]}]
-set_output_delay -clock apb_clk -max 349.645 [get_ports {scan_out[9]}]
-set_output_delay -clock apb_clk -min -207.444 [get_ports {scan_out[9]}]
+set_input_delay -clock apb_clk -max 830.669 [get_ports {scan_in[9]}]
+set_input_delay -clock apb_clk -min 207.410 [get_ports {scan_in[9]}]
+set_output_delay -clock apb_clk -max 349.331 [get_ports {scan_out[9]}]
+set_output_delay -clock apb_clk -min -207.410 [get_ports {scan_out[9]}]
 
 # phy lanes, east edge
 # data and request leave on the same lane_clk edge as the lane's forwarded
