@@ -503,7 +503,10 @@ Checks on the layout
 Targets of the requirements that ``signoff`` does not measure have checks of
 their own. Each is a make target that fails on a miss, on a missing input and
 on a figure it cannot read, and each was seen to fail once on a bad input.
-``make signoff`` runs them all after the sign-off run.
+``make signoff`` runs them all after the sign-off run, side by side
+(``make own-checks``), each into its own log, and fails if any of them
+fails or leaves no status; ``make own-checks`` was seen to fail on the
+manifest check against views of another layout.
 
 .. list-table::
    :header-rows: 1

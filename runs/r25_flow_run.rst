@@ -181,3 +181,162 @@ filler instances. The ECO stage found nothing to repair:
    [INFO FLW-0962] 136 lane pin cells, 68 set to SLVT, all dont_touch
    [INFO FLW-0959] worst setup slack 22.45 ps, worst hold slack 7.97 ps, 0 slew misses
    [INFO FLW-0954] no setup, hold or slew miss on the extraction: nothing to repair
+
+Threshold voltage stage
+-----------------------
+
+::
+
+   [INFO FLW-0975] 5_4_eco.odb, slow: worst setup 5.23 ps, worst hold 10.62 ps, setup tns 0.00 ps, 0 slew, 0 capacitance misses
+   [INFO FLW-0977] 100292 swap candidates; left alone: 216 dont_touch, 3361 on clock networks, 0 without a higher-threshold twin
+   [INFO FLW-0981] retry: 10987 tried, 2644 swapped, 8358 stepped back
+   [INFO FLW-0978] setup at SS: 92432 cells swapped (800 SL to L, 4128 SL to R, 87504 L to R)
+   [INFO FLW-0975] swapped, slow: worst setup 5.25 ps, worst hold 10.60 ps, setup tns 0.00 ps, 0 slew, 0 capacitance misses
+   [INFO FLW-0975] 5_4_eco.odb, fast: worst setup 12.86 ps, worst hold 7.97 ps, setup tns 0.00 ps, 0 slew, 0 capacitance misses
+   [INFO FLW-0975] swap list applied, fast: worst setup 12.87 ps, worst hold 7.02 ps, setup tns 0.00 ps, 0 slew, 0 capacitance misses
+   [INFO FLW-0976] swapped: 91647 R, 10954 L, 1283 SL cells
+
+The hold step at FF sent no cell back: the worst hold fell from +7.97 to
++7.02 ps, above the stage's 5 ps floor. The 16 R cells before the stage
+are the ones of the third start's note (15) and the test_mode driver's.
+The lane output flops and their pin cells kept their types (the swap list
+names none of them; the four lanes' clock enable flops went to R).
+
+Final stage, views and sign-off
+-------------------------------
+
+The final stage merged the GDS with no orphan cell. ``view-files`` (the
+side-by-side version of 4b7c253, which the run read as a new ``make``
+session) passed its checks: the four hand-off constraint files, the chain
+file (17,757 scan flops on 10 chains), the east-edge pin order and the
+views' consistency. ``signoff run --record``:
+
+::
+
+   FAIL  rebuilt      0 of 8 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=15313 wire_length_um=6.3328e+05 power_mw=50.324 period_ns=1.176 setup_slack_ns=0.005236 hold_slack_ns=0.007022 ...
+   SIGNOFF FAIL whanganui_ssm (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+``rebuilt`` compared the views kept then, r23's, with r25's, as expected
+for a run that changes the layout; every other check passed, DRC (74 of
+368 windows) and LVS with R cells beside L and SL fillers included. The
+worst slacks of sign-off: register setup +20.0 ps at SS, lane pin output
+setup +5.2 ps at SS (lane 1's HS request; r23: +3.0 ps), hold +20.95 ps at
+SS and +7.02 ps at FF (r23: +13.5 and +0.26 ps); IR drop 0.95% (VSS),
+0.91% (VDD).
+
+The own checks ran side by side (``make own-checks``, 5 min 11 s): clocks,
+idle power, scan chains, scan shift, four-state reset and SLVT share
+passed; the manifest check failed on the same cause as ``rebuilt`` (11 of
+11 views differ from r23's manifest). That check left no status file,
+because the recipe's shell (``-e``) ended its subshell before it wrote one;
+the missing status counted as a failure, as it should, and 4c0453b writes
+the status from an ``if``.
+
+Figures against the aims of release 1.1
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - aim
+     - release 1.0 (r21)
+     - r25
+   * - idle to full-load standard-cell power at most 12.0%
+     - 14.61%
+     - 9.31% (idle power check)
+   * - idle standard-cell power under 1.294 mW
+     - 1.2942 mW
+     - 0.6282 mW
+   * - workload standard-cell power at most 8.0 mW
+     - 8.8612 mW
+     - 6.7447 mW
+   * - hold cells and chain cells at most half of release 1.0's (4,700)
+     - 9,401 (7,722 resizer hold buffers, 1,679 chain cells)
+     - 3,734 (3,413 and 321)
+   * - cells on the final layout at most 105,000
+     - 109,838
+     - 103,884
+   * - each lane's window margin at SS and FF not below release 1.0's
+     - SS 16.2 / 4.0 / 17.9 / 17.5 ps, FF 24.4 / 12.9 / 25.8 / 25.0 ps
+       (lanes 0 to 3)
+     - SS 15.0 / 6.2 / 18.8 / 18.6 ps, FF 23.4 / 13.9 / 26.0 / 25.1 ps:
+       missed on lane 0 by 1.2 ps at SS and 1.0 ps at FF, met on lanes 1
+       to 3
+   * - hold not negative at SS and FF
+     - +13.5 / +0.26 ps
+     - +20.95 / +7.02 ps (sign-off)
+   * - core_clk insertion at most 350 ps, skew at most 80 ps, both corners
+     - 335.2 / 232.5 ps, 73.7 / 67.7 ps
+     - 322.3 / 217.2 ps, 74.5 / 73.1 ps
+   * - SLVT at most 28%
+     - 5.64%
+     - 1.24%
+   * - IR drop at most 3%
+     - 0.95%
+     - 0.95%
+   * - the same outline and pins
+     - 150.336 x 225.720 um
+     - the same (``make check-outline`` passed; east-edge pin order passed)
+   * - SIGNOFF PASS from one clean ``make signoff`` with ``--record``
+     - r21
+     - not yet: r25 is not one clean run, and its ``rebuilt`` check
+       compared r23's views
+
+A lane's margin is 40 ps less the larger of its earliest and latest
+output's distance from its forwarded clock (``make check-clocks``). Lane
+0's latest output came at +25.0 ps at SS (r21: +23.8 ps) and +16.6 ps at
+FF (r21: +15.6 ps). The lane output flops and pin cells are the same cells
+in both layouts, SDFHx1 and SLVT pin cells, dont_touch, so the 1.0 to 1.2
+ps come from the placement and wires around them, which differ from r23's
+from the floorplan stage's repair on (see the first start). No stage of
+the flow times the lane pins, and the window's centre is set by the fixed
+delay of each forwarded clock branch, so nothing in the flow holds a lane
+to its release 1.0 margin. This is the first attempt at the aim.
+
+Power breakdown of r25's final layout (``r25_power_breakdown.rst``, the
+generator of release 1.0's breakdown, on the same reading), idle, r25
+against r21 (``release_power_breakdown.rst``): the ungated core_clk tree
+0.2041 against 0.5735 mW, the lane_clk and apb_clk trees 0.0584 against
+0.0589 mW, latency padding 0.0683 against 0.1453 mW, register clock pins
+0.0645 against 0.0675 mW, registers 0.1626 against 0.2102 mW; leakage
+0.0604 against 0.2627 mW (R 0.0145, L 0.0269, SL 0.0190 mW; r21: L
+0.1724, SL 0.0903 mW). The ungated trees are now 42% of idle power
+(r21: 49%).
+
+Stage times
+-----------
+
+From the databases' times of writing (the machine also ran the probes of
+this record, at most 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - synthesis, floorplan, placement (first start)
+     - about 12 min
+   * - tree stage (from the restart with 9d68bca)
+     - about 23 min
+   * - global route (second start)
+     - 10 min 45 s
+   * - detailed route and its repair rounds (second start)
+     - 1 h 43 min
+   * - filler step and ECO stage (third start)
+     - about 4 min
+   * - threshold voltage stage
+     - 34 min
+   * - final stage
+     - 4 min
+   * - hand-off views and their checks
+     - about 6 min
+   * - ``signoff run``
+     - about 17 min
+   * - own checks
+     - 5 min 11 s
+
+Together about 3 h 40 min, which a clean run of the same inputs should
+take, under the 5 hours set for a clean build; r25 itself is no such
+measure, as it was restarted three times.

@@ -36,6 +36,17 @@ configuration passed with its `rebuilt` check (runs/r23_release_run.rst).
 Nothing is signed off beyond what `signoff run` judged; the open items are
 listed below.
 
+**Release 1.1 (power and area recovery) is not released yet.** Its flow
+ran as r25 (runs/r25_flow_run.rst), whose hand-off views are the ones now
+kept in `views/` and whose figures are in `runs/signoff.csv`; release
+1.0.1's views are at its commit. r25 was restarted three times, so it is
+not the clean run that signs a release off: its `signoff run` passed 28
+checks and failed only `rebuilt`, which compared r23's views, kept then.
+A whole `signoff run` on r25's build with r25's views and record kept is
+in the record. The release run is one clean `make signoff
+SIGNOFF_ARGS=--record` of the release commit, which must reproduce r25's
+views byte for byte.
+
 ## Targets and results
 
 | target | limit | measured | run, commit |
@@ -67,6 +78,29 @@ The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
 set to 3 by the plan's sizing rule; the reasons for the overshoot are in r01.
 
+### Release 1.1 candidate: r25 against the aims
+
+Figures of r25's final layout (runs/r25_flow_run.rst), against release
+1.0's (r21); the table above stays release 1.0.1's until the release run.
+
+| aim | release 1.0 (r21) | r25 |
+|---|---|---|
+| idle to full-load standard-cell power at most 12.0% | 14.61% | 9.31% (`make idle-power`) |
+| idle standard-cell power under release 1.0's | 1.2942 mW | 0.6282 mW |
+| workload standard-cell power at most 8.0 mW | 8.8612 mW | 6.7447 mW |
+| hold and chain cells at most half of release 1.0's (4,700) | 9,401 (7,722 + 1,679) | 3,734 (3,413 + 321) |
+| cells on the final layout at most 105,000 | 109,838 | 103,884 |
+| each lane's window margin at SS and FF not below release 1.0's | SS 16.2 / 4.0 / 17.9 / 17.5 ps, FF 24.4 / 12.9 / 25.8 / 25.0 ps | SS 15.0 / 6.2 / 18.8 / 18.6 ps, FF 23.4 / 13.9 / 26.0 / 25.1 ps: **missed on lane 0** (1.2 ps at SS, 1.0 ps at FF), met on lanes 1 to 3 |
+| hold not negative at SS and FF | +13.5 / +0.26 ps | +20.95 / +7.02 ps (sign-off) |
+| `core_clk` insertion at most 350 ps, skew at most 80 ps, SS / FF | 335.2 / 232.5 ps, 73.7 / 67.7 ps | 322.3 / 217.2 ps, 74.5 / 73.1 ps |
+| SLVT at most 28% | 5.64% | 1.24% |
+| static IR drop at most 3% | 0.95% | 0.95% |
+| the same outline and pins | 150.336 x 225.720 um | the same (`make check-outline`, pin order check) |
+| SIGNOFF PASS from one clean `make signoff --record` | r21 | not yet (r25 was restarted; see above) |
+
+Register setup at SS is +20.0 ps (r23: +27.1 ps) and the lane pins' output
+setup +5.2 ps (r23: +3.0 ps), both from sign-off.
+
 ## Building and testing
 
 The project needs these tools on the path: `signoff` (the project's sign-off
@@ -80,6 +114,7 @@ KLayout, and Python 3. The Murphi models need rumur (Debian package `rumur`).
 | `make bench` | the testbench runs on the RTL through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each saves its database under `build/flow` and is redone only when its inputs' content changes. `make route` ends with repair rounds in the router's session; `make eco` checks the filled layout, repairs only a real miss, then gives each cell whose paths have room its next higher threshold voltage (`make vt-swap`, one corner a session) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` (whose `rebuilt` check compares the views kept in `views/` with those just built), then the own checks below and the views' manifest (outside CI); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run |
+| `make own-checks` | the own checks of `make signoff` (clocks, idle power, scan chains, scan shift, four-state reset, manifest, SLVT share) side by side on the final layout, each into `build/own_checks/CHECK.log`; fails if any fails or leaves no status |
 | `make check-clocks` | `core_clk` insertion and skew, `lane_clk` insertion, lane windows and forwarded-clock spread at SS and FF |
 | `make idle-power` | idle-to-full-load standard-cell power ratio on the final netlist |
 | `make power-breakdown` | standard-cell power at TT by class, threshold voltage and unit, and the registers that idle still clocks, on the same reading as `make idle-power`, whose totals it must reproduce (`POWER_BREAKDOWN_EXCERPT`, `POWER_BREAKDOWN_RUN` write the excerpt) |
@@ -142,19 +177,29 @@ macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 `signoff/pending` lists only the planned size, which sign-off does not
 judge. Nothing is waived. What remains open or thin at release 1.0.1:
 
-- Release 1.1 (power and area recovery) is not released. Its levers are in
-  the flow since 8c92e52 and 9d68bca: hold repair with the kit's delay
-  cells, the tree's buffers sized to their loads and arrivals, and a
-  threshold voltage stage after the ECO stage. They were judged at the tree
-  stage on r23's placement (runs/r24_power_levers.rst: hold cells 7,722 to
-  3,518, the stage's power estimate 9.01 to 7.48 mW for the workload and
-  1.37 to 0.95 mW idle), and the threshold voltage stage on r23's routed
-  layout measured 8.5067 / 1.0928 mW (12.85%). No full run of the flow
-  with them has finished yet (run r25, runs/README.rst), so the release's
-  figures below are still r23's, and the views in `views/` are r23's; the
-  next build of the flow differs from them, so its `rebuilt` check and
-  `make check-manifest` fail until the views of a release 1.1 run are kept.
-
+- Release 1.1 (power and area recovery) is not released. Its levers are
+  in the flow: hold repair with the kit's delay cells, the tree's buffers
+  sized to their loads and arrivals, and a threshold voltage stage after
+  the ECO stage (8c92e52, 9d68bca; judged in runs/r24_power_levers.rst).
+  Its candidate run r25 met every aim but one (the table above). Its three
+  restarts each fixed a fault that the levers' first full run met: a
+  dont_touch lane gate in the tree stage's repair (9d68bca), a `test_mode`
+  net that no repair buffered, since the flow's case analysis holds it
+  constant (6b1fcb5), and no R filler for the R cells that the floorplan
+  stage's repair leaves (f11f377; the flow's floorplan and detailed route
+  scripts set no dont_use list). Still to do: the release run (one clean
+  `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of the release commit,
+  whose `rebuilt` and `record` checks and `make check-manifest` compare it
+  with r25), then `make release-excerpts`, the picture, the targets table,
+  the release notes and the integration notes of 1.1. From r25's stage
+  times a clean run should take about 3 h 40 min on 8 threads.
+- Lane 0's window margin missed the aim of release 1.1 (first attempt): 15.0
+  ps at SS and 23.4 ps at FF in r25, against 16.2 and 24.4 ps in release
+  1.0, while the thin lane 1 went from 4.0 to 6.2 ps at SS. The pin path
+  cells are the same fixed cells; the 1.0 to 1.2 ps come from the placement
+  and wires around them, which differ from r23's from the floorplan stage
+  on. No stage of the flow times the lane pins, and each forwarded clock's
+  delay is a fixed cell pair, so nothing holds a lane to its earlier margin.
 - Two builds of one commit: r20 and r21 (6cb450c) differed from the route
   stage's first repair round on, by up to 1.7 ps in clock arrivals, 1.0 ps
   in hold and a few vias (runs/r22_builds_compared.rst). The round was
@@ -164,7 +209,9 @@ judge. Nothing is waived. What remains open or thin at release 1.0.1:
   r23_release_run.rst). The next clean `make signoff` of the release
   commit makes that comparison through sign-off's `rebuilt` check and
   `make check-manifest`. Every stage before the round gave byte-equal
-  databases in r20, r21 and r23.
+  databases in r20, r21 and r23, and r25's detailed route, run twice from
+  the same global routes (its first and second start), wrote byte-equal
+  databases before the first round.
 - Lane windows: met in r23 (-17.6 to +36.0 ps at SS, -9.3 to +27.1 ps at
   FF, runs/release_lane_skew.rst) by fixed cells: the pin path cells in
   SLVT and dont_touch (421eb7a) and a buffer beside each output flop on its
@@ -172,26 +219,36 @@ judge. Nothing is waived. What remains open or thin at release 1.0.1:
   +3.0 ps): the window stays centred late at SS, and no stage of the flow
   times the lane pins one corner at a time, so their margin rests on those
   cells, not on repair.
-- Thin margins: the idle ratio is 14.61% against 15% and the hold slack at
-  FF +0.26 ps (r23, 6203a27), both met. The power breakdown of release 1.0
+- Thin margins of release 1.0.1: the idle ratio is 14.61% against 15% and
+  the hold slack at FF +0.26 ps (r23, 6203a27), both met; r25 reads 9.31%
+  and +7.02 ps. The power breakdown of release 1.0
   (runs/r21_power_breakdown.rst) puts 0.57 mW of the 1.29 mW idle power in
   the ungated part of the `core_clk` tree and 0.26 mW in leakage.
 - `make signoff` from a clean checkout took 4 h 6 min 6 s on 8 threads (r23,
   on a machine shared with other jobs; r21 took 2 h 53 min 52 s alone),
   within the 5 hours set for a clean build. The route stage's first repair
-  round now routes 3,118 nets (r21: 1,514).
+  round routed 3,118 nets in r23 (r21: 1,514) and 620 in r25. r25's stage
+  times add up to about 3 h 40 min, its threshold voltage stage 34 min
+  of it; no clean run of the release 1.1 flow has been timed yet.
 - Hold cells (r23, 6203a27): 7,722 resizer hold buffers at the tree stage,
   953 endpoints mended with chains at global route and 719 in the route
   stage's first round, against 11,844, 2,025 and 1,564 in r14; 109,836
-  cells on the final layout (120,595 in r14).
+  cells on the final layout (120,595 in r14). r25: 3,413 HB4xp67 hold
+  cells, 209 chain cells at global route and 112 in the route stage, and
+  103,884 cells on the final layout.
 - The tree stage's estimate stays at 364.7 ps, about 35 ps over the
   specification's 330 ps aim; the routed tree came 29 ps under it (335.9
   ps at SS, r23), and the skew passes (73.1 ps at SS). A 20 ps latency
   padding window (r18) lowers the estimate's spread to 65.5 ps at the cost
   of 500 padding cells; not adopted.
 - The synthesized size is 1.7 times the plan's estimate (run r01).
-- Hand-off views (runs/views_excerpt.rst, from r23, 6203a27): the Liberty
+- Hand-off views (runs/views_excerpt.rst, now from r25): the Liberty
   models are estimates, as the register files have a typical view only.
+  The models of releases 1.0 and 1.0.1 counted the constraints' input
+  driving cell into their arcs (18.4 ps on `core_clk`'s clock-to-output at
+  SS, 30.0 ps on the lane clocks'), since `set_drive 0` did not take it off
+  in OpenSTA; the views step now leaves it out (4b7c253, integration notes,
+  "Hand-off views").
   The netlist, GDS and SPEF are not kept in the repository, since the
   requirements keep netlists, GDS and SPEF out of it; `views/manifest.txt`
   gives their sizes and hashes. The hand-off `shift` constraints hold
