@@ -28,7 +28,9 @@ GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/route.mk $(addprefix $(FLOW
 ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl eco_repairs.tcl eco_extract.tcl hold_mend.tcl)
 FILL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/fill.mk
 ECO_INPUTS = $(FLOW_STAMPS)/fill $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco.tcl eco_repairs.tcl hold_mend.tcl vt_swap.tcl)
-FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/pdn.tcl
+LANE_CLOCK_INPUTS = $(FLOW_STAMPS)/eco $(addprefix $(FLOW_DIR)/scripts/,lane_clock_vt.py diag_lane_clock_swap.tcl check_clocks.tcl) \
+                    $(PROJECT_ROOT)/constraints/func.sdc
+FINAL_INPUTS = $(FLOW_STAMPS)/lane_clock $(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/pdn.tcl
 
 .PHONY: flow-inputs-changed
 flow-inputs-changed:
@@ -71,7 +73,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/f
 # last fixes on the routed database, which the final stage reads as 5_route.
 # the script runs from the flow's folder, as the flow's own scripts do, since
 # the variables file names the scripts relative to it
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
+$(FLOW_RESULTS)/5_5_vt.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	$(ORFS) vars FILL_CELLS="$(FILL_CELLS_ALL)"
 	cd $(FLOW_HOME) && FLOW_VARIABLES=$(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl \
 	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_3_fillcell.spef \
@@ -83,7 +85,22 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	  openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/eco.tcl \
 	  2>&1 | tee $(FLOW_WORK)/logs/asap7/whanganui_ssm/base/5_4_eco.log
 	$(MAKE) --no-print-directory vt-swap VT_INPUT=5_4_eco.odb
-	cp $(FLOW_RESULTS)/5_5_vt.odb $@
+
+# the threshold voltage of each lane's forwarded clock branch, chosen by the
+# lane's window at SS and FF (lane_clock_vt.py), on the database of the
+# threshold voltage stage; its extraction stands, as no wire changes. the
+# final stage reads the result as 5_route
+LANE_CLOCK_WORK = $(FLOW_WORK)/logs/asap7/whanganui_ssm/base/5_6_lane_clock
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_5_vt.odb $(FLOW_STAMPS)/lane_clock
+	$(ORFS) vars
+	rm -rf $(LANE_CLOCK_WORK)
+	$(PYTHON) $(FLOW_DIR)/scripts/lane_clock_vt.py --db $(FLOW_RESULTS)/5_5_vt.odb \
+	  --spef $(FLOW_RESULTS)/5_5_vt_input.spef --sdc $(PROJECT_ROOT)/constraints/func.sdc \
+	  --variables $(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl --scripts $(FLOW_DIR)/scripts \
+	  --work $(LANE_CLOCK_WORK) --output $(FLOW_RESULTS)/5_6_lane_clock.odb \
+	  --table $(FLOW_RESULTS)/lane_clock_vt.txt \
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/whanganui_ssm/base/5_6_lane_clock.log
+	cp $(FLOW_RESULTS)/5_6_lane_clock.odb $@
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 
 # threshold voltage by slack (vt_swap.tcl) on a routed database of the
