@@ -455,7 +455,15 @@ output flop's QN drives only its pin's inverter and a buffer beside the
 flop that starts its scan hop (BUFx2, dont_touch, placed by the tree
 stage), since a scan hop that leaves the cluster put up to 6.4 fF on the
 QN and made its data 20 ps later (run r19). The
-delay cells and the gate are marked dont_touch. The PHY samples on the falling edge with
+delay cells and the gate are marked dont_touch. On the routed layout each
+lane's window sits where its own wires put it (release 1.0: lane 1's
+latest data at +36.0 ps at SS, 4.0 ps inside the limit), so after the
+threshold voltage stage each lane's delay cell and pin buffer take the
+threshold, their own (LVT) or RVT, that gives the lane the largest smaller
+margin over SS and FF: the flow measures the four combinations with the
+clock check itself and keeps the best for each lane (a tie keeps fewer RVT
+cells). RVT only delays the forwarded clock, which suits windows that sit
+late. The PHY samples on the falling edge with
 0.9 ns setup and 0.6 ns hold, which a 40 ps window meets with over 1.7 ns to
 spare.
 
