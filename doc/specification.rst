@@ -459,11 +459,13 @@ delay cells and the gate are marked dont_touch. On the routed layout each
 lane's window sits where its own wires put it (release 1.0: lane 1's
 latest data at +36.0 ps at SS, 4.0 ps inside the limit), so after the
 threshold voltage stage each lane's delay cell and pin buffer take the
-threshold, their own (LVT) or RVT, that gives the lane the largest smaller
-margin over SS and FF: the flow measures the four combinations with the
-clock check itself and keeps the best for each lane (a tie keeps fewer RVT
-cells). RVT only delays the forwarded clock, which suits windows that sit
-late. The PHY samples on the falling edge with
+threshold, their own (LVT) or RVT, that gives the lane's pins the largest
+smallest output setup and hold slack over SS and FF as the constraints
+count them, with the forwarded clocks' 1 ps setup and 10 ps hold
+uncertainty: the flow measures the four combinations with the clock check
+itself and keeps the best for each lane (a tie keeps fewer RVT cells).
+RVT only delays the forwarded clock, which suits windows that sit late; it
+cannot narrow a lane's spread of outputs. The PHY samples on the falling edge with
 0.9 ns setup and 0.6 ns hold, which a 40 ps window meets with over 1.7 ns to
 spare.
 

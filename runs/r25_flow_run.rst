@@ -263,7 +263,8 @@ Figures against the aims of release 1.1
        (lanes 0 to 3)
      - SS 15.0 / 6.2 / 18.8 / 18.6 ps, FF 23.4 / 13.9 / 26.0 / 25.1 ps:
        missed on lane 0 by 1.2 ps at SS and 1.0 ps at FF, met on lanes 1
-       to 3
+       to 3 (after the fifth start, below: lane 1 12.8 ps at SS and 15.9
+       ps at FF, the others the same)
    * - hold not negative at SS and FF
      - +13.5 / +0.26 ps
      - +20.95 / +7.02 ps (sign-off)
@@ -340,3 +341,67 @@ this record, at most 4 threads):
 Together about 3 h 40 min, which a clean run of the same inputs should
 take, under the 5 hours set for a clean build; r25 itself is no such
 measure, as it was restarted three times.
+
+Fourth and fifth start: each lane's forwarded clock threshold
+------------------------------------------------------------------
+
+Lane 0's margin was the one aim missed (above). Every lane's window sits
+late (centres of +1.0 to +10.1 ps at SS), and the forwarded clock's fixed
+branch (an HB1xp67 and the pin's BUFx4, both LVT) has an RVT twin of each
+cell with the same outline and pins, which only delays the clock. Measured
+on r25's final layout with the two cells of every lane swapped in a copy
+of the database (``flow/scripts/diag_lane_clock_swap.tcl``) and ``make
+check-clocks CLOCK_DB=...``, lane 0 reached 16.7 / 25.3 ps with its delay
+cell in RVT and lane 1 12.9 / 17.5 ps with its pin buffer in RVT. 19b0239
+made that choice a step of the flow after the threshold voltage stage
+(``flow/scripts/lane_clock_vt.py``): it builds the four combinations for
+all lanes at once (a branch drives only its own pin), measures each lane's
+window at SS and at FF with the clock check itself, and keeps for each
+lane the combination whose smaller margin is largest. It was seen to stop
+on constraints that give no window (``gives the windows of lanes [], not 0
+to 3``). The run went on from that step at 18:43 (the ECO and threshold
+voltage stages kept, as their inputs had not changed), and its sign-off
+passed 28 checks (``rebuilt`` failed against the views kept, as before),
+but its output hold on lane 1 read +2.9 ps at SS
+(``gen_lane[1].u_cluster.data[15]_reg/QN to phy_lane1_data[15]``; before
+the step the lane pins' worst slack was the +5.2 ps output setup of lane
+1's HS request, and the worst output hold +10.6 ps). The constraints give
+the forwarded clocks 10 ps of hold uncertainty and 1 ps of setup
+uncertainty, which the clock check's window does not count, so a centred
+window gave away hold margin where it was thin.
+
+017917d makes the step count the constraints' uncertainty (read from
+``func.sdc``): a lane's margin is sign-off's output setup and hold slack at
+its pins, 39 ps less the latest output's distance after the clock and 30 ps
+less the earliest output's before it. The run went on again from the step
+(19:20); its table (``lane_clock_vt.txt`` of the results, margins in ps):
+
+::
+
+   lane delay cell  ss_min  ss_max ss_margin  ff_min  ff_max ff_margin chosen
+      0     L    L   -16.1   +25.0      13.9    -8.8   +16.6      21.2 yes
+      0     L    R   -29.2   +13.3       0.8   -12.9   +13.0      17.1
+      0     R    L   -23.3   +19.0       6.7   -11.1   +14.7      18.9
+      0     R    R   -36.7    +7.1      -6.7   -15.2   +11.1      14.8
+      1     L    L   -13.7   +33.8       5.2    -5.8   +26.1      12.9
+      1     L    R   -27.1   +21.9       2.9    -9.9   +22.5      16.5
+      1     R    L   -21.6   +27.2       8.4    -8.1   +24.1      14.9 yes
+      1     R    R   -35.3   +15.1      -5.3   -12.4   +20.4      17.6
+      2     L    L   -15.9   +21.2      14.1    -8.0   +14.0      22.0 yes
+      2     L    R   -28.9    +9.7       1.1   -12.0   +10.5      18.0
+      2     R    L   -22.7   +15.6       7.3   -10.1   +12.2      19.9
+      2     R    R   -35.9    +3.9      -5.9   -14.2    +8.7      15.8
+      3     L    L   -19.4   +21.4      10.6   -11.0   +14.9      19.0 yes
+      3     L    R   -32.4    +9.8      -2.4   -15.0   +11.4      15.0
+      3     R    L   -26.3   +15.7       3.7   -13.1   +13.1      16.9
+      3     R    R   -39.5    +4.0      -9.5   -17.2    +9.5      12.8
+
+Only lane 1 changes: its delay cell goes to RVT, and its worst pin slack
+from +5.2 to +8.4 ps at SS; its window margin (the clock check's, which
+the aim counts) from 6.2 to 12.8 ps at SS and from 13.9 to 15.9 ps at FF.
+Lane 0 keeps its cells: the only combination that lifts its window margin
+above release 1.0's 16.2 ps (RVT delay cell, 16.7 ps) takes its pin hold
+slack from +13.9 to +6.7 ps, so the aim on lane 0 stays missed, by 1.2 ps
+at SS (15.0 against 16.2 ps) and 1.0 ps at FF (23.4 against 24.4 ps), after
+two attempts: the flow as it was, and the forwarded clock's threshold by
+the constraints' margins.

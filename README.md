@@ -39,11 +39,9 @@ listed below.
 **Release 1.1 (power and area recovery) is not released yet.** Its flow
 ran as r25 (runs/r25_flow_run.rst), whose hand-off views are the ones now
 kept in `views/` and whose figures are in `runs/signoff.csv`; release
-1.0.1's views are at its commit. r25 was restarted three times, so it is
+1.0.1's views are at its commit. r25 was restarted five times, so it is
 not the clean run that signs a release off: its `signoff run` passed 28
-checks and failed only `rebuilt`, which compared r23's views, kept then.
-A whole `signoff run` on r25's build with r25's views and record kept is
-in the record. The release run is one clean `make signoff
+checks and failed only `rebuilt`, which compared the views kept before it. The release run is one clean `make signoff
 SIGNOFF_ARGS=--record` of the release commit, which must reproduce r25's
 views byte for byte.
 
@@ -90,7 +88,7 @@ Figures of r25's final layout (runs/r25_flow_run.rst), against release
 | workload standard-cell power at most 8.0 mW | 8.8612 mW | 6.7447 mW |
 | hold and chain cells at most half of release 1.0's (4,700) | 9,401 (7,722 + 1,679) | 3,734 (3,413 + 321) |
 | cells on the final layout at most 105,000 | 109,838 | 103,884 |
-| each lane's window margin at SS and FF not below release 1.0's | SS 16.2 / 4.0 / 17.9 / 17.5 ps, FF 24.4 / 12.9 / 25.8 / 25.0 ps | SS 15.0 / 6.2 / 18.8 / 18.6 ps, FF 23.4 / 13.9 / 26.0 / 25.1 ps: **missed on lane 0** (1.2 ps at SS, 1.0 ps at FF), met on lanes 1 to 3 |
+| each lane's window margin at SS and FF not below release 1.0's | SS 16.2 / 4.0 / 17.9 / 17.5 ps, FF 24.4 / 12.9 / 25.8 / 25.0 ps | SS 15.0 / 12.8 / 18.8 / 18.6 ps, FF 23.4 / 15.9 / 26.0 / 25.1 ps: **missed on lane 0** (1.2 ps at SS, 1.0 ps at FF, two attempts), met on lanes 1 to 3 |
 | hold not negative at SS and FF | +13.5 / +0.26 ps | +20.95 / +7.02 ps (sign-off) |
 | `core_clk` insertion at most 350 ps, skew at most 80 ps, SS / FF | 335.2 / 232.5 ps, 73.7 / 67.7 ps | 322.3 / 217.2 ps, 74.5 / 73.1 ps |
 | SLVT at most 28% | 5.64% | 1.24% |
@@ -181,8 +179,9 @@ judge. Nothing is waived. What remains open or thin at release 1.0.1:
   in the flow: hold repair with the kit's delay cells, the tree's buffers
   sized to their loads and arrivals, and a threshold voltage stage after
   the ECO stage (8c92e52, 9d68bca; judged in runs/r24_power_levers.rst).
-  Its candidate run r25 met every aim but one (the table above). Its three
-  restarts each fixed a fault that the levers' first full run met: a
+  Its candidate run r25 met every aim but lane 0's window margin (the
+  table above). Three of its five starts after the first each fixed a
+  fault that the levers' first full run met: a
   dont_touch lane gate in the tree stage's repair (9d68bca), a `test_mode`
   net that no repair buffered, since the flow's case analysis holds it
   constant (6b1fcb5), and no R filler for the R cells that the floorplan
@@ -193,13 +192,22 @@ judge. Nothing is waived. What remains open or thin at release 1.0.1:
   with r25), then `make release-excerpts`, the picture, the targets table,
   the release notes and the integration notes of 1.1. From r25's stage
   times a clean run should take about 3 h 40 min on 8 threads.
-- Lane 0's window margin missed the aim of release 1.1 (first attempt): 15.0
-  ps at SS and 23.4 ps at FF in r25, against 16.2 and 24.4 ps in release
-  1.0, while the thin lane 1 went from 4.0 to 6.2 ps at SS. The pin path
-  cells are the same fixed cells; the 1.0 to 1.2 ps come from the placement
-  and wires around them, which differ from r23's from the floorplan stage
-  on. No stage of the flow times the lane pins, and each forwarded clock's
-  delay is a fixed cell pair, so nothing holds a lane to its earlier margin.
+- Lane 0's window margin misses the aim of release 1.1 after two attempts:
+  15.0 ps at SS and 23.4 ps at FF in r25, against release 1.0's 16.2 and
+  24.4 ps. The pin path cells are the same fixed cells; the 1.0 to 1.2 ps
+  come from the placement and wires around them. The second attempt is a
+  flow step (19b0239, 017917d) that gives each lane's forwarded clock delay
+  cell and pin buffer the threshold (LVT or RVT) with the largest of the
+  smallest output setup and hold slack at the lane's pins over SS and FF,
+  as the constraints count them (10 ps hold and 1 ps setup uncertainty on
+  the forwarded clocks). It lifted lane 1, the thin one, from 6.2 to 12.8
+  ps of window margin at SS (release 1.0: 4.0 ps) and its worst pin slack
+  from +5.2 to +8.4 ps, and left lane 0 as it was: the one combination that
+  lifts lane 0's window margin to 16.7 ps takes its pin hold slack from
+  +13.9 to +6.7 ps, since lane 0's outputs spread over 41.1 ps at SS and
+  its window is already centred as the constraints count it. A third
+  attempt has to narrow that spread (its latest outputs' pin path cells or
+  their flops' places), which no forwarded clock delay can.
 - Two builds of one commit: r20 and r21 (6cb450c) differed from the route
   stage's first repair round on, by up to 1.7 ps in clock arrivals, 1.0 ps
   in hold and a few vias (runs/r22_builds_compared.rst). The round was
