@@ -11,7 +11,7 @@ whanganui_ssm,max_delays_ns,1.176
 whanganui_ssm,multicycles,-1
 whanganui_ssm,period_ns,1.176
 whanganui_ssm,power_mw,50.3241
-whanganui_ssm,setup_slack_ns,0.005236
+whanganui_ssm,setup_slack_ns,0.011807
 whanganui_ssm,synth_cells,96922
 whanganui_ssm,timed_endpoints,78063
 whanganui_ssm,wire_length_um,633282

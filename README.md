@@ -96,8 +96,9 @@ Figures of r25's final layout (runs/r25_flow_run.rst), against release
 | the same outline and pins | 150.336 x 225.720 um | the same (`make check-outline`, pin order check) |
 | SIGNOFF PASS from one clean `make signoff --record` | r21 | not yet (r25 was restarted; see above) |
 
-Register setup at SS is +20.0 ps (r23: +27.1 ps) and the lane pins' output
-setup +5.2 ps (r23: +3.0 ps), both from sign-off.
+Register setup at SS is +20.0 ps (r23: +27.1 ps); at the lane pins the
+worst output setup is +11.8 ps and the worst output hold +8.4 ps at SS,
+both on lane 1 (r23: +3.0 ps output setup), all from sign-off.
 
 ## Building and testing
 
