@@ -405,3 +405,21 @@ slack from +13.9 to +6.7 ps, so the aim on lane 0 stays missed, by 1.2 ps
 at SS (15.0 against 16.2 ps) and 1.0 ps at FF (23.4 against 24.4 ps), after
 two attempts: the flow as it was, and the forwarded clock's threshold by
 the constraints' margins.
+
+Sixth start's figures
+---------------------
+
+From the lane clock step on (19:20), the final stage, views, sign-off and
+own checks ran again. ``signoff run --record``: ``SIGNOFF FAIL
+whanganui_ssm (not signed off): 28 passed; failed: rebuilt`` (the views
+kept then were those of the third start), with setup +11.8 ps (lane 1's
+HS request at SS), hold +7.02 ps (FF), and at the lane pins an output hold
+of +8.4 ps at SS (lane 1). The own checks passed but the manifest check,
+on the same cause; their figures: lane windows -16.1 / +25.0, -21.6 /
++27.2, -15.9 / +21.2 and -19.4 / +21.4 ps at SS and -8.8 / +16.6, -8.1 /
++24.1, -8.0 / +14.0 and -11.0 / +14.9 ps at FF (lanes 0 to 3), idle power
+6.7447 / 0.6282 mW (9.31%), SLVT 1.24%, the core_clk tree as before. The
+views of this start and its ``signoff.csv`` are the ones kept for release
+1.1, and ``r25_power_breakdown.rst`` and ``views_excerpt.rst`` are
+written from it. Of the figures in the aims table above only lane 1's
+window margin and the lane pins' slacks changed.
