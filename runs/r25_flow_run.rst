@@ -124,18 +124,19 @@ the slew of a net that its modes hold constant was not tried.
 
 6b1fcb5 lifts the case analysis on ``test_mode`` around the slew and load
 repair of the route stage's rounds and of the ECO stage, and sets it again
-before the timing repairs. The run was restarted with it from the global
-route (15:01:56), the first stage that reads the changed script: global
+before the timing repairs. A resume of the run at 14:52, with no change,
+had been stopped 9 minutes into its detailed route for this fix. The run
+was restarted with it from the global route (15:01:56), the first stage that reads the changed script: global
 route gave the same guides as before (``route.guide`` byte-equal; the
 database differs in bytes, as between r20 and r21), and the detailed route
 started at 15:13.
 
-Detailed route and repair rounds of the second start
-----------------------------------------------------
+Detailed route and repair rounds after the restart from the global route
+------------------------------------------------------------------------
 
 The detailed route ended with no violation (32,415 in the first iteration,
-3,583, 2,159, 50, 1, 1 and 0 after the next ones, as in the first start),
-and ``5_2_route_eco1.odb`` is byte-equal to the first start's, so the
+3,583, 2,159, 50, 1, 1 and 0 after the next ones, as in the route before the restart),
+and ``5_2_route_eco1.odb`` is byte-equal to that route's, so the
 detailed route repeats exactly from the same global routes. The rounds:
 
 ::
@@ -148,13 +149,13 @@ detailed route repeats exactly from the same global routes. The rounds:
    [INFO FLW-0959] worst setup slack 22.45 ps, worst hold slack 7.97 ps, 0 slew misses
    [INFO FLW-0957] route repair round 2: no setup, hold or slew miss, nothing to change
 
-Round 1 changed 7 cells more than in the first start (the two test_mode
+Round 1 changed 7 cells more than before the restart (the two test_mode
 nets), its route ended with no violation, and round 2 found nothing to
 repair, so the stage ended at 16:56, 1 h 43 min after the detailed route's
-start (the first start's second round alone took about 50 minutes).
+start (before the restart, the second round alone took about 50 minutes).
 
-Third start: filler cells of the R threshold
---------------------------------------------
+Restart at the filler step: filler cells of the R threshold
+-----------------------------------------------------------
 
 The filler step then stopped:
 
@@ -198,7 +199,7 @@ Threshold voltage stage
 
 The hold step at FF sent no cell back: the worst hold fell from +7.97 to
 +7.02 ps, above the stage's 5 ps floor. The 16 R cells before the stage
-are the ones of the third start's note (15) and the test_mode driver's.
+are the ones of the filler step's note (15) and the test_mode driver's.
 The lane output flops and their pin cells kept their types (the swap list
 names none of them; the four lanes' clock enable flops went to R).
 
@@ -263,7 +264,7 @@ Figures against the aims of release 1.1
        (lanes 0 to 3)
      - SS 15.0 / 6.2 / 18.8 / 18.6 ps, FF 23.4 / 13.9 / 26.0 / 25.1 ps:
        missed on lane 0 by 1.2 ps at SS and 1.0 ps at FF, met on lanes 1
-       to 3 (after the fifth start, below: lane 1 12.8 ps at SS and 15.9
+       to 3 (after the last restart, below: lane 1 12.8 ps at SS and 15.9
        ps at FF, the others the same)
    * - hold not negative at SS and FF
      - +13.5 / +0.26 ps
@@ -291,7 +292,7 @@ output's distance from its forwarded clock (``make check-clocks``). Lane
 FF (r21: +15.6 ps). The lane output flops and pin cells are the same cells
 in both layouts, SDFHx1 and SLVT pin cells, dont_touch, so the 1.0 to 1.2
 ps come from the placement and wires around them, which differ from r23's
-from the floorplan stage's repair on (see the first start). No stage of
+from the floorplan stage's repair on (see "Start and restart"). No stage of
 the flow times the lane pins, and the window's centre is set by the fixed
 delay of each forwarded clock branch, so nothing in the flow holds a lane
 to its release 1.0 margin. This is the first attempt at the aim.
@@ -321,11 +322,11 @@ this record, at most 4 threads):
      - about 12 min
    * - tree stage (from the restart with 9d68bca)
      - about 23 min
-   * - global route (second start)
+   * - global route (restart from it)
      - 10 min 45 s
-   * - detailed route and its repair rounds (second start)
+   * - detailed route and its repair rounds (after that restart)
      - 1 h 43 min
-   * - filler step and ECO stage (third start)
+   * - filler step and ECO stage (restart from the filler step)
      - about 4 min
    * - threshold voltage stage
      - 34 min
@@ -340,10 +341,10 @@ this record, at most 4 threads):
 
 Together about 3 h 40 min, which a clean run of the same inputs should
 take, under the 5 hours set for a clean build; r25 itself is no such
-measure, as it was restarted three times.
+measure, as it was restarted five times.
 
-Fourth and fifth start: each lane's forwarded clock threshold
-------------------------------------------------------------------
+Restarts at the lane clock step: each lane's forwarded clock threshold
+----------------------------------------------------------------------
 
 Lane 0's margin was the one aim missed (above). Every lane's window sits
 late (centres of +1.0 to +10.1 ps at SS), and the forwarded clock's fixed
@@ -406,20 +407,20 @@ at SS (15.0 against 16.2 ps) and 1.0 ps at FF (23.4 against 24.4 ps), after
 two attempts: the flow as it was, and the forwarded clock's threshold by
 the constraints' margins.
 
-Sixth start's figures
----------------------
+Figures after the last restart
+------------------------------
 
 From the lane clock step on (19:20), the final stage, views, sign-off and
 own checks ran again. ``signoff run --record``: ``SIGNOFF FAIL
 whanganui_ssm (not signed off): 28 passed; failed: rebuilt`` (the views
-kept then were those of the third start), with setup +11.8 ps (lane 1's
+kept then were those of the restart from the filler step), with setup +11.8 ps (lane 1's
 HS request at SS), hold +7.02 ps (FF), and at the lane pins an output hold
 of +8.4 ps at SS (lane 1). The own checks passed but the manifest check,
 on the same cause; their figures: lane windows -16.1 / +25.0, -21.6 /
 +27.2, -15.9 / +21.2 and -19.4 / +21.4 ps at SS and -8.8 / +16.6, -8.1 /
 +24.1, -8.0 / +14.0 and -11.0 / +14.9 ps at FF (lanes 0 to 3), idle power
 6.7447 / 0.6282 mW (9.31%), SLVT 1.24%, the core_clk tree as before. The
-views of this start and its ``signoff.csv`` are the ones kept for release
+views of this last restart and its ``signoff.csv`` are the ones kept for release
 1.1, and ``r25_power_breakdown.rst`` and ``views_excerpt.rst`` are
 written from it. Of the figures in the aims table above only lane 1's
 window margin and the lane pins' slacks changed.
