@@ -424,3 +424,14 @@ views of this last restart and its ``signoff.csv`` are the ones kept for release
 1.1, and ``r25_power_breakdown.rst`` and ``views_excerpt.rst`` are
 written from it. Of the figures in the aims table above only lane 1's
 window margin and the lane pins' slacks changed.
+
+Sign-off with r25's views kept
+------------------------------
+
+With the views and ``signoff.csv`` of the last restart kept (7d209c9), a
+whole ``signoff run signoff/whanganui_ssm.toml --out build/signoff/recheck``
+on r25's build (19:57 to 20:16 UTC) ended ``SIGNOFF PASS whanganui_ssm: 30
+passed``, its ``rebuilt`` check (8 of 8 views) and ``record`` check (18 of
+18 figures) included. The same was seen earlier with the views of the
+restart from the filler step (18:22 to 18:39, 30 passed). Neither is a
+release's sign-off: r25 is not one clean run.

@@ -41,9 +41,11 @@ ran as r25 (runs/r25_flow_run.rst), whose hand-off views are the ones now
 kept in `views/` and whose figures are in `runs/signoff.csv`; release
 1.0.1's views are at its commit. r25 was restarted five times, so it is
 not the clean run that signs a release off: its `signoff run` passed 28
-checks and failed only `rebuilt`, which compared the views kept before it. The release run is one clean `make signoff
-SIGNOFF_ARGS=--record` of the release commit, which must reproduce r25's
-views byte for byte.
+checks and failed only `rebuilt`, which compared the views kept before it;
+with its own views and record kept, a whole `signoff run` on its build
+ended `SIGNOFF PASS whanganui_ssm: 30 passed`. The release run is one
+clean `make signoff SIGNOFF_ARGS=--record` of the release commit, which
+must reproduce r25's views byte for byte.
 
 ## Targets and results
 
