@@ -108,3 +108,78 @@ Main figures (r23, 6203a27), equal to release 1.0's except where given:
 - Idle to full-load standard-cell power 14.61% at TT (workload 8.8609 mW,
   idle 1.2942 mW); static IR drop 0.95%; 52.3 mW; SLVT 5.64% of cells;
   ten scan chains, 17,757 flops.
+
+Release 1.1
+-----------
+
+:Commit: the commit that first holds this section, tagged v1.1
+:Run: r26, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` of 238d835 in
+      a fresh clone with an empty build folder, 2026-12-27 20:30:21 to
+      23:55:45 UTC, 3 h 25 min 23 s on 8 threads, on a machine of 15 cores
+      and 47 GB that other jobs shared for parts of the run, exit status 0
+      (runs/r26_release_run.rst)
+:Sign-off: ``SIGNOFF PASS whanganui_ssm: 29 passed``, its ``rebuilt`` check
+           (8 of 8 views) included; every own check passing, the manifest
+           check included
+:Flow inputs: those of 238d835, which equal those of r25's last start
+              (017917d), the candidate run whose views are kept; from
+              238d835 to the release commit only records and documents
+              changed
+
+What changed from release 1.0.1 (power and area recovery):
+
+- Hold repair takes the kit's delay cells: the resizer's hold buffers are
+  HB4xp67 in place of BUFx2, and the hold chains of the global route and
+  the route stage's repair rounds are built of HB4xp67 (8c92e52).
+- The clock tree's buffers below the first-level gates and on the ungated
+  ``core_clk`` tree are sized to the slew of their nets and the arrivals
+  below them, in place of BUFx24 at every level, and the latency pads are
+  sized again after them (8c92e52).
+- Threshold voltage by slack: the flow reads the R libraries at both
+  corners, with R cells barred until a stage after the ECO stage gives each
+  cell whose paths have room its next higher threshold voltage, by setup at
+  SS and checked for hold at FF, one corner a session (8c92e52).
+- Each lane's forwarded clock branch (its delay cell and pin buffer) takes
+  the threshold, L or R, that gives the lane's pins the largest of the
+  smaller output setup and hold margin over SS and FF, as the constraints
+  count them, measured by the clock check on the four combinations
+  (19b0239, 017917d).
+- Faults that the first full run of these levers met, each fixed in the
+  flow: the tree stage's slew and load repair stopped on a dont_touch lane
+  gate (9d68bca); a ``test_mode`` net that no repair buffered, since the
+  flow's case analysis holds it constant (6b1fcb5); no R filler for the R
+  cells that the floorplan stage's repair leaves (f11f377).
+- Hand-off Liberty models leave out the constraints' input driving cell,
+  which the models of releases 1.0 and 1.0.1 counted into every arc from
+  an input (18.4 ps on ``core_clk``'s clock-to-output at SS, 30.0 ps on the
+  lane clocks'; 4b7c253; integration notes, "Hand-off views").
+- ``make signoff`` builds the views' corners and runs its own checks side
+  by side (4b7c253, 4c0453b).
+
+Main figures (r26, 238d835; each equal to r25's, and the views, GDS, SPEF
+and netlist byte for byte):
+
+- Idle to full-load standard-cell power 9.31% at TT (workload 6.7447 mW,
+  idle 0.6282 mW; release 1.0: 14.61%, 8.8612 and 1.2942 mW).
+- 103,884 cells on the final layout (release 1.0: 109,838): 3,413 resizer
+  hold cells and 321 chain cells (release 1.0: 7,722 and 1,679); 91,648 R,
+  10,953 L and 1,283 SL cells (SLVT 1.24%).
+- ``core_clk`` setup +20.0 ps at registers at SS, +11.8 ps at lane 1's HS
+  request pin; hold +8.4 ps at SS (a lane pin; registers +21.0 ps) and
+  +7.0 ps at FF (``func``; release 1.0.1: +12.4, +13.5 and +0.26 ps).
+- ``core_clk`` insertion 322.3 ps at SS and 217.2 ps at FF, skew 74.5 and
+  73.1 ps; register file pins 269.0 to 306.2 ps at SS; ``lane_clk`` 178.0
+  ps at SS.
+- Lane windows -21.6 to +27.2 ps at SS and -11.0 to +24.1 ps at FF (limit
+  +/-40 ps); the least margin 12.8 ps at SS (lane 1; release 1.0.1: 4.0
+  ps); lane 0's 15.0 ps at SS and 23.4 ps at FF are under release 1.0's
+  16.2 and 24.4 ps, the one aim of this release that is missed (README,
+  open items); forwarded clock spread 17.2 ps at SS.
+- 633,282 um of wire, 1,122,755 vias, no overflow, no routing or DRC
+  violation; static IR drop 0.95%; 50.3 mW; ten scan chains, 17,757 flops.
+
+Known at release: lane 0's window margin (above). Its cause, each lane's
+output flops split over two leaves of the ``lane_clk`` tree against the
+specification's one leaf, was found by a trial through the tree stage and
+global route (runs/r27_lane_leaf_trial.rst) after this release's flow was
+fixed; the change is not in this release.
