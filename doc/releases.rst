@@ -112,7 +112,7 @@ Main figures (r23, 6203a27), equal to release 1.0's except where given:
 Release 1.1
 -----------
 
-:Commit: the commit that first holds this section, tagged v1.1
+:Commit: 327aeac
 :Run: r26, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` of 238d835 in
       a fresh clone with an empty build folder, 2026-12-27 20:30:21 to
       23:55:45 UTC, 3 h 25 min 23 s on 8 threads, on a machine of 15 cores

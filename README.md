@@ -18,7 +18,7 @@ four balance FIFOs as two facing pairs and its chunk buffer at the east
 end, the encoder pins on the west edge and the PHY lanes on the east edge.
 
 **Status: SIGNOFF PASS on run r26; release 1.1 (power and area recovery)
-is the commit tagged v1.1, named in the release notes.** The RTL is frozen
+is commit 327aeac.** The RTL is frozen
 at commit d8c885f (see RTL freeze below). Run r26 is one uninterrupted
 `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of
 238d835 with an empty build folder (2026-12-27, 3 h 25 min 23 s on 8
