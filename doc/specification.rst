@@ -438,6 +438,12 @@ Lane outputs
 Each lane's output cluster holds that lane's 16 data flops, its HS request
 flop, the enable flop and clock gate of its forwarded clock, and a fixed delay
 in the forwarded-clock branch, all on one leaf of the ``lane_clk`` tree. The
+tree builder clusters the ``lane_clk`` sinks by place and splits each lane's
+flops over two leaves, so the tree stage's post hook moves the gate onto the
+leaf of most of the lane's output flops and the others onto that leaf: an
+output whose flop shares less clock path with its forwarded clock gets less
+common path credit from the timer and widens the lane's window (lane 0's
+``data[15]`` in run r25, 6.2 ps at SS). The
 delay is a hold buffer (HB1xp67) followed by a BUFx4 that drives the pin, so
 that the pin's load does not set the delay. With the hold buffer alone driving
 the pin (about 157 ps at SS and 74 ps at FF into 18 fF), the clock left 25 to

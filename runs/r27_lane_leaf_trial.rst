@@ -12,8 +12,8 @@ extraction at SS and FF with a listing of each lane output added to it: the
 output's late and early distance from its forwarded clock and the credit for
 the clock path that the output's flop shares with that clock (the timer's
 common path pessimism removal). The listing (``CLOCK_LANE_OUTPUTS=1``) and
-the change below come into the flow after release 1.1; neither is in its
-flow. Each lane's forwarded clock leaves
+the change below are in the flow since the commit after release 1.1;
+neither is in release 1.1's flow. Each lane's forwarded clock leaves
 through the lane's clock gate, which the tree stage's post hook puts on the
 leaf net that drives most of the lane's output flops; the flops on any
 other leaf share only the level above it with the forwarded clock and get
@@ -69,8 +69,9 @@ enable flop and gate and the delay on one leaf of the ``lane_clk`` tree
 "forwarded lane clocks") only moved the gate onto the leaf of most of the
 lane's flops. The change tried also moves the lane's output flops that sit
 on other leaves onto the gate's leaf net, and stops if a lane then has
-other than 17 flops on it. No cell is added; the leaf buffers are BUFx24,
-and the lane leaves then drive 18 to 20 pins.
+other than 17 flops on it (FLW-0983; that stop has not been seen on a bad
+input). No cell is added; the leaf buffers are BUFx24, and the lane leaves
+then drive 18 to 20 pins.
 
 Trial
 -----

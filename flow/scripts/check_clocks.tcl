@@ -229,6 +229,7 @@ if {$mode eq "func"} {
   # the late one. the part of the tree that both share is credited once, as
   # the timer does, because one clock edge cannot be early and late at once.
   set rising [lmap pin [all_registers -rise_clock lane_clk -clock_pins] {get_full_name $pin}]
+  set list_outputs [expr {[info exists ::env(CLOCK_LANE_OUTPUTS)] && $::env(CLOCK_LANE_OUTPUTS) eq "1"}]
   set forwarded {}
   foreach lane_index {0 1 2 3} {
     set clock_pin [sta::get_port_pin [get_ports phy_lane${lane_index}_clk]]
@@ -279,6 +280,12 @@ if {$mode eq "func"} {
       lappend credits $credit
       lappend highs [expr {$data_late - $clock_early - $credit}]
       lappend lows [expr {$data_early - $clock_late + $credit}]
+      # CLOCK_LANE_OUTPUTS=1 lists every output's distances, its credit and
+      # the node that its flop's clock shares last with the forwarded clock
+      if {$list_outputs} {
+        puts [format "%s lane %d output %-20s min %+.1f max %+.1f ps, credit %.1f ps from %s" $label $lane_index \
+          [get_full_name $port] [lindex $lows end] [lindex $highs end] $credit [get_full_name $common]]
+      }
     }
     set high [tcl::mathfunc::max {*}$highs]
     set low [tcl::mathfunc::min {*}$lows]

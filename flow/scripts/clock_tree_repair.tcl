@@ -118,16 +118,26 @@ foreach entry $::sram_clock_pins {
 }
 
 # forwarded lane clocks
-# each lane's gate is moved onto the leaf net of its own output flops, so
-# the forwarded clock and its data leave from the same tree node
+# each lane's gate is moved onto the leaf net that holds most of its own
+# output flops, and the lane's output flops on other leaves join it, so the
+# forwarded clock and all of its data leave from the same tree node. the
+# timer credits the clock path that a flop shares with its forwarded clock
+# once (common path pessimism removal); a flop on another leaf shares only
+# the level above, and in r25 lane 0's data[15] (the only one of its lane
+# on lane 1's leaf) got 6.2 ps less of that credit than the other sixteen at
+# SS and set the lane's latest output, +25.0 ps against +20.7 ps for the
+# rest. each lane's output flops sit in the lane's cluster beside its pins,
+# so the leaf's wire grows by one cluster's height at most.
 foreach lane {0 1 2 3} {
   set counts [dict create]
+  set lane_flops {}
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     if {[regexp "^gen_lane\\\[$lane\\\]\[./\]u_cluster\[./\](data\\\[\\d+\\\]_reg|hs_req_reg)\$" $name]} {
       set clock [$inst findITerm CLK]
       if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
         dict incr counts [[$clock getNet] getName]
+        lappend lane_flops $clock
       }
     }
   }
@@ -137,9 +147,21 @@ foreach lane {0 1 2 3} {
     continue
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set leaf_net [$block findNet $leaf]
   set clock [$gate findITerm CLK]
-  $clock connect [$block findNet $leaf]
-  utl::info FLW 935 "lane $lane gate on $leaf"
+  $clock connect $leaf_net
+  set moved 0
+  foreach flop_clock $lane_flops {
+    if {[$flop_clock getNet] ne $leaf_net} {
+      $flop_clock disconnect
+      $flop_clock connect $leaf_net
+      incr moved
+    }
+  }
+  if {$moved + [dict get $counts $leaf] != 17} {
+    utl::error FLW 983 "lane $lane: [expr {$moved + [dict get $counts $leaf]}] output flops on $leaf, not 17"
+  }
+  utl::info FLW 935 "lane $lane gate on $leaf, $moved of its 17 output flops moved onto it"
 }
 
 # the gates and delay cells set the window at the lane pins, so timing

@@ -37,6 +37,16 @@ stage or of sign-off. Nothing is signed off beyond what `signoff run`
 judged; the open items are listed below, among them lane 0's window margin,
 the one aim of release 1.1 that it misses.
 
+**After release 1.1** the flow's tree stage also moves each lane's output
+flops onto the leaf of the lane's forwarded clock gate, as the
+specification places them (lane 0's window margin, the open item below;
+runs/r27_lane_leaf_trial.rst). That change is judged at global route only
+and has had no full run, so the views kept in `views/` are still release
+1.1's; a `make signoff` of this commit is expected to fail sign-off's
+`rebuilt` check, since the change alters the layout that the views are
+built from. A release with it needs a candidate run for new views and then
+a release run.
+
 ## Targets and results
 
 | target | limit | measured | run, commit |
@@ -110,7 +120,7 @@ KLayout, and Python 3. The Murphi models need rumur (Debian package `rumur`).
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each saves its database under `build/flow` and is redone only when its inputs' content changes. `make route` ends with repair rounds in the router's session; `make eco` checks the filled layout, repairs only a real miss, then gives each cell whose paths have room its next higher threshold voltage (`make vt-swap`, one corner a session), and each lane's forwarded clock branch the threshold that centres its window at SS and FF (`flow/scripts/lane_clock_vt.py`) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` (whose `rebuilt` check compares the views kept in `views/` with those just built), then the own checks below and the views' manifest (outside CI); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run |
 | `make own-checks` | the own checks of `make signoff` (clocks, idle power, scan chains, scan shift, four-state reset, manifest, SLVT share) side by side on the final layout, each into `build/own_checks/CHECK.log`; fails if any fails or leaves no status |
-| `make check-clocks` | `core_clk` insertion and skew, `lane_clk` insertion, lane windows and forwarded-clock spread at SS and FF |
+| `make check-clocks` | `core_clk` insertion and skew, `lane_clk` insertion, lane windows and forwarded-clock spread at SS and FF; `CLOCK_LANE_OUTPUTS=1` also lists each lane output's distances from its forwarded clock and the clock path credit that it gets |
 | `make idle-power` | idle-to-full-load standard-cell power ratio on the final netlist |
 | `make power-breakdown` | standard-cell power at TT by class, threshold voltage and unit, and the registers that idle still clocks, on the same reading as `make idle-power`, whose totals it must reproduce (`POWER_BREAKDOWN_EXCERPT`, `POWER_BREAKDOWN_RUN` write the excerpt) |
 | `make stage-power` | standard-cell power estimate of a stage's database (`STAGE_POWER_STAGE`, `4_cts` by default) by group of cells, with the bench activities of a finished build (`STAGE_POWER_SAIFS`); a gauge for judging a change at the tree stage or global route, not the check |
@@ -184,7 +194,8 @@ judge. Nothing is waived. What remains open or thin at release 1.1:
   4.0 ps) and left lane 0 as it was, since lane 0's outputs spread over
   41.1 ps at SS and its window is already centred as the constraints count
   it. The third attempt (runs/r27_lane_leaf_trial.rst, a trial through the
-  tree stage and global route, not in release 1.1's flow) found what
+  tree stage and global route, in the flow since the commit after release
+  1.1, not in release 1.1's flow) found what
   spreads them: the specification puts each lane's output flops and its
   forwarded clock's gate on one leaf of the `lane_clk` tree, but the tree
   builder splits every lane's 17 flops over two leaves, and a flop on the
