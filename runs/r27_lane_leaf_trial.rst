@@ -133,12 +133,68 @@ ps), ``lane_clk`` insertion 156.1 / 172.4 / 192.3 ps (min, mean, max) at
 SS on the estimate (r25: 158.0 / 172.7 / 192.3 ps); the ``core_clk``
 figures are unchanged.
 
-Not yet measured
-----------------
+Detailed route
+--------------
 
-The windows on a routed layout. The trial's detailed route (6 threads,
-from 22:47) was ended at 23:36 by a memory guard that kept r26, the
-release run beside it, from running out of memory (2 GB left); it was
-started again at 23:50 on 8 threads, after r26's sign-off. A release with
-the change needs a candidate run, for the views that sign-off's
-``rebuilt`` check compares, and then a release run.
+The trial's detailed route first ran on 6 threads from 22:47 and was ended
+at 23:36 by a memory guard that kept r26, the release run beside it, from
+running out of memory (2 GB left). It was started again at 23:50 on 8
+threads, after r26's sign-off, and ended with no violation (32,216 in the
+first iteration, 0 after the last; r26: 32,415 and 0). The route stage's
+first repair round then read, on the extraction:
+
+::
+
+   [INFO FLW-0959] worst setup slack 30.52 ps, worst hold slack 4.59 ps, 26 slew misses
+   [INFO FLW-0958] route repair round 1: 139 cells changed, 654 nets without wires after the global route, detailed route in the router's session
+
+(r26: +31.75 ps, +4.52 ps, 42 slew misses; 127 cells and 620 nets). The
+clock check was run on each build's routed database before that round
+(``5_2_route_eco1.odb`` with its extraction, ``5_2_route_eco1.spef``), at
+SS and FF, with ``CLOCK_LANE_OUTPUTS=1``. Both are before the ECO stage's
+SLVT pin cells and the lane clock step, so the windows still sit late;
+the spread is what the change moves:
+
+.. list-table:: Lane windows on the routed extraction before the first repair round, earliest / latest (ps), and spread
+   :header-rows: 1
+
+   * - lane
+     - r26, SS
+     - trial, SS
+     - r26, FF
+     - trial, FF
+   * - 0
+     - -11.8 / +30.3, 42.1
+     - -10.0 / +24.9, 34.9
+     - -7.4 / +18.2, 25.6
+     - -5.3 / +15.8, 21.1
+   * - 1
+     - -9.3 / +39.1, 48.4
+     - -8.3 / +27.6, 35.9
+     - -4.3 / +27.9, 32.2
+     - -3.4 / +16.1, 19.5
+   * - 2
+     - -11.5 / +26.7, 38.2
+     - -6.8 / +25.5, 32.3
+     - -6.5 / +15.7, 22.2
+     - -3.3 / +15.3, 18.6
+   * - 3
+     - -15.0 / +26.7, 41.7
+     - -6.9 / +27.6, 34.5
+     - -9.5 / +16.6, 26.1
+     - -3.3 / +17.0, 20.3
+
+Every output of a lane now gets one credit (lane 0: 25.0 ps at SS, 14.3 ps
+at FF), and lane 0's ``data[15]`` lies at -10.0 / +21.4 ps at SS, inside
+the rest of its lane. The ``core_clk`` tree is as before (insertion 323.4
+against 322.6 ps and skew 75.3 against 74.6 ps at SS, 72.7 against 73.2
+ps at FF), and ``lane_clk`` insertion 178.2 against 178.0 ps at SS.
+
+From this stage to its final layout, r26's lane 0 went from -11.8 / +30.3
+to -16.1 / +25.0 ps at SS (the ECO stage's SLVT pin cells, the threshold
+voltage stage and the route's repairs; the lane clock step kept lane 0's
+cells). The final window of the trial's flow is
+not measured: the ECO stage, the threshold voltage stage and the lane clock
+step did not run, for lack of time in this session. A release with the
+change needs a candidate run, for the views that sign-off's ``rebuilt``
+check compares, and then a release run.

@@ -203,11 +203,13 @@ judge. Nothing is waived. What remains open or thin at release 1.1:
   credits it less common path pessimism (lane 0's `data[15]`, alone on
   lane 1's leaf, 18.7 against 24.9 ps at SS, and the lane's latest output
   at +25.0 ps against +20.7 ps for the other sixteen). With the flops moved
-  onto their gate's leaf in the tree stage's post hook, the global route's
-  estimate narrows every lane's spread, lane 0's from 48.1 to 34.5 ps at
-  SS and from 33.9 to 20.4 ps at FF. It is not measured on a routed layout
-  yet, and a release with it needs a candidate run (for the views that the
-  `rebuilt` check compares) and a release run.
+  onto their gate's leaf in the tree stage's post hook, every lane's spread
+  narrows: lane 0's from 48.1 to 34.5 ps at SS and from 33.9 to 20.4 ps at
+  FF on the global route's estimate, and from 42.1 to 34.9 ps at SS and
+  from 25.6 to 21.1 ps at FF on the routed extraction before the route
+  stage's repairs. Its final windows are not measured (the trial stopped
+  after the detailed route), and a release with it needs a candidate run
+  (for the views that the `rebuilt` check compares) and a release run.
 - Lane windows rest on fixed cells (the pin path cells in SLVT and
   dont_touch, a buffer beside each output flop on its scan branch) and on
   the lane clock step; no stage of the flow repairs the lane pins, since
