@@ -148,8 +148,15 @@ first repair round then read, on the extraction:
    [INFO FLW-0959] worst setup slack 30.52 ps, worst hold slack 4.59 ps, 26 slew misses
    [INFO FLW-0958] route repair round 1: 139 cells changed, 654 nets without wires after the global route, detailed route in the router's session
 
-(r26: +31.75 ps, +4.52 ps, 42 slew misses; 127 cells and 620 nets). The
-clock check was run on each build's routed database before that round
+(r26: +31.75 ps, +4.52 ps, 42 slew misses; 127 cells and 620 nets), and
+after it, at 01:33 UTC:
+
+::
+
+   [INFO FLW-0959] worst setup slack 30.48 ps, worst hold slack 7.39 ps, 0 slew misses
+   [INFO FLW-0957] route repair round 2: no setup, hold or slew miss, nothing to change
+
+(r26: +22.45 ps, +7.97 ps). The clock check was run on each build's routed database before that round
 (``5_2_route_eco1.odb`` with its extraction, ``5_2_route_eco1.spef``), at
 SS and FF, with ``CLOCK_LANE_OUTPUTS=1``. Both are before the ECO stage's
 SLVT pin cells and the lane clock step, so the windows still sit late;
