@@ -197,11 +197,62 @@ the rest of its lane. The ``core_clk`` tree is as before (insertion 323.4
 against 322.6 ps and skew 75.3 against 74.6 ps at SS, 72.7 against 73.2
 ps at FF), and ``lane_clk`` insertion 178.2 against 178.0 ps at SS.
 
-From this stage to its final layout, r26's lane 0 went from -11.8 / +30.3
-to -16.1 / +25.0 ps at SS (the ECO stage's SLVT pin cells, the threshold
-voltage stage and the route's repairs; the lane clock step kept lane 0's
-cells). The final window of the trial's flow is
-not measured: the ECO stage, the threshold voltage stage and the lane clock
-step did not run, for lack of time in this session. A release with the
+After the threshold voltage stage
+---------------------------------
+
+The trial went on through the ECO stage and the threshold voltage stage
+(``FLW-0976``: 91,538 R, 11,127 L, 1,246 SL cells; worst setup +23.72 ps and
+hold +7.06 ps at FF after the swap) to the lane clock step, which measured
+every lane's window with the clock check on the four threshold combinations
+of its forwarded clock branch (``lane_clock_vt.txt``, 02:12 UTC) and chose
+the own thresholds (L, L) for all four lanes. Those windows, with each
+lane's margin as the aim counts it (40 ps less the larger distance), against
+r26's final layout:
+
+.. list-table:: Lane windows after the lane clock step, earliest / latest (ps), and the clock check's margin
+   :header-rows: 1
+
+   * - lane
+     - r26, SS
+     - trial, SS
+     - r26, FF
+     - trial, FF
+     - release 1.0's margin, SS / FF
+   * - 0
+     - -16.1 / +25.0, 15.0
+     - -14.4 / +19.5, 20.5
+     - -8.8 / +16.6, 23.4
+     - -6.8 / +14.1, 25.9
+     - 16.2 / 24.4
+   * - 1
+     - -21.6 / +27.2, 12.8
+     - -12.6 / +21.8, 18.2
+     - -8.1 / +24.1, 15.9
+     - -4.9 / +14.3, 25.7
+     - 4.0 / 12.9
+   * - 2
+     - -15.9 / +21.2, 18.8
+     - -11.2 / +20.0, 20.0
+     - -8.0 / +14.0, 26.0
+     - -4.7 / +13.6, 26.4
+     - 17.9 / 25.8
+   * - 3
+     - -19.4 / +21.4, 18.6
+     - -11.2 / +22.3, 17.7
+     - -11.0 / +14.9, 25.1
+     - -4.8 / +15.3, 24.7
+     - 17.5 / 25.0
+
+Lane 0 now clears release 1.0's margin at both corners (20.5 and 25.9
+ps), and lanes 1 and 2 as well; lane 3 falls 0.3 ps short at FF (24.7
+against 25.0 ps). Lane 3's window sits late: the step chooses by the
+constraints' margins (sign-off's output setup and hold slack, with the 10
+ps hold uncertainty), on which (L, L) gives 16.7 ps at SS against 11.9 ps
+for (R, L), while (R, L) would give the clock check's margin 21.9 / 26.5
+ps. The two criteria disagree on lane 3; which one the next release uses,
+or whether lane 3's latest outputs can come earlier, is open. These
+windows are before the final stage; in r26 the lane step's table and the
+final layout's clock check read the same windows. The final layout's own
+checks and sign-off did not run on the trial in this session. A release with the
 change needs a candidate run, for the views that sign-off's ``rebuilt``
 check compares, and then a release run.

@@ -207,9 +207,14 @@ judge. Nothing is waived. What remains open or thin at release 1.1:
   narrows: lane 0's from 48.1 to 34.5 ps at SS and from 33.9 to 20.4 ps at
   FF on the global route's estimate, and from 42.1 to 34.9 ps at SS and
   from 25.6 to 21.1 ps at FF on the routed extraction before the route
-  stage's repairs. Its final windows are not measured (the trial stopped
-  after the detailed route), and a release with it needs a candidate run
-  (for the views that the `rebuilt` check compares) and a release run.
+  stage's repairs. After the threshold voltage stage, the lane clock
+  step's measurement gives lane 0 20.5 ps of margin at SS and 25.9 ps at
+  FF (aim 16.2 and 24.4 ps), lanes 1 and 2 above their aims too, and lane
+  3 0.3 ps short at FF (24.7 against 25.0 ps), since the step picks by
+  sign-off's slacks and lane 3's window then sits late. The trial's final
+  layout was not checked or signed off, and a release with the change
+  needs a candidate run (for the views that the `rebuilt` check compares)
+  and a release run.
 - Lane windows rest on fixed cells (the pin path cells in SLVT and
   dont_touch, a buffer beside each output flop on its scan branch) and on
   the lane clock step; no stage of the flow repairs the lane pins, since
