@@ -250,9 +250,11 @@ constraints' margins (sign-off's output setup and hold slack, with the 10
 ps hold uncertainty), on which (L, L) gives 16.7 ps at SS against 11.9 ps
 for (R, L), while (R, L) would give the clock check's margin 21.9 / 26.5
 ps. The two criteria disagree on lane 3; which one the next release uses,
-or whether lane 3's latest outputs can come earlier, is open. These
-windows are before the final stage; in r26 the lane step's table and the
-final layout's clock check read the same windows. The final layout's own
-checks and sign-off did not run on the trial in this session. A release with the
+or whether lane 3's latest outputs can come earlier, is open. The trial's
+final stage ended at 02:16 UTC, and ``make check-clocks`` on its final
+layout (``CLOCK_LANE_OUTPUTS=1``, 02:19) passed with the same windows at
+both corners, ``core_clk`` insertion 323.2 / 216.8 ps and skew 75.3 / 72.6
+ps at SS / FF (r26: 322.3 / 217.2 and 74.5 / 73.1 ps). The other own
+checks, the views and sign-off did not run on the trial in this session. A release with the
 change needs a candidate run, for the views that sign-off's ``rebuilt``
 check compares, and then a release run.

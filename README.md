@@ -211,8 +211,9 @@ judge. Nothing is waived. What remains open or thin at release 1.1:
   step's measurement gives lane 0 20.5 ps of margin at SS and 25.9 ps at
   FF (aim 16.2 and 24.4 ps), lanes 1 and 2 above their aims too, and lane
   3 0.3 ps short at FF (24.7 against 25.0 ps), since the step picks by
-  sign-off's slacks and lane 3's window then sits late. The trial's final
-  layout was not checked or signed off, and a release with the change
+  sign-off's slacks and lane 3's window then sits late; the clock check
+  on the trial's final layout reads the same. Its other checks and
+  sign-off did not run, and a release with the change
   needs a candidate run (for the views that the `rebuilt` check compares)
   and a release run.
 - Lane windows rest on fixed cells (the pin path cells in SLVT and
