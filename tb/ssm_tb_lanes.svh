@@ -11,7 +11,9 @@ bit          timing_checks = 0;
 bit          lost_allowed = 0;
 bit          cut_allowed = 0;
 int          lane_reset_cycles = 0;
-bit          hs_history [4][2] = '{default: '{default: 0}};
+bit          hs_history [4][3] = '{default: '{default: 0}};
+bit          clock_history [4] = '{default: 0};
+bit          clock_seen [4] = '{default: 0};
 
 // figures and counts
 longint      hs_cycles = 0;
@@ -214,6 +216,8 @@ always @(posedge lane_clk) begin
       lane_words[n].delete();
       hs_history[n][0] = 0;
       hs_history[n][1] = 0;
+      hs_history[n][2] = 0;
+      clock_seen[n] = 0;
     end
     if (checking)
       lost_allowed = 1;
@@ -226,13 +230,18 @@ always @(posedge lane_clk) begin
     lane_reset_cycles = 0;
     if (checking)
       for (int n = 0; n < 4; n++) begin
-        running = lane_hs[n] || hs_history[n][0] || hs_history[n][1];
-        if (clock_checks && lane_clock[n] != running)
-          fail($sformatf("lane %0d forwarded clock %s at lane cycle %0d (request %b, then %b %b before)", n,
-                         lane_clock[n] ? "runs" : "stopped", lane_cycle, lane_hs[n], hs_history[n][0],
-                         hs_history[n][1]));
+        // the clock of the previous cycle is judged once this cycle's request is known, since it runs in the
+        // cycle before a burst. a core reset may leave that pulse with no burst after it
+        running = lane_hs[n] || hs_history[n][0] || hs_history[n][1] || hs_history[n][2];
+        if (clock_checks && clock_seen[n] && clock_history[n] != running && !(clock_history[n] && cut_allowed))
+          fail($sformatf("lane %0d forwarded clock %s at lane cycle %0d (request %b, then %b %b %b before)", n,
+                         clock_history[n] ? "runs" : "stopped", lane_cycle - 1, lane_hs[n], hs_history[n][0],
+                         hs_history[n][1], hs_history[n][2]));
         if (!lane_hs[n] && lane_data[n] != 16'h0)
           fail($sformatf("lane %0d data %h with the request low", n, lane_data[n]));
+        clock_history[n] = lane_clock[n];
+        clock_seen[n] = 1;
+        hs_history[n][2] = hs_history[n][1];
         hs_history[n][1] = hs_history[n][0];
         hs_history[n][0] = lane_hs[n];
       end
