@@ -1,4 +1,5 @@
 set limit_pct $::env(POWER_LIMIT_PCT)
+set corner $::env(POWER_CORNER)
 set min_annotated_pct $::env(POWER_MIN_ANNOTATED_PCT)
 
 # inputs
@@ -10,13 +11,18 @@ foreach name {POWER_DB POWER_SDC POWER_WORKLOAD_SAIF POWER_IDLE_SAIF} {
   }
 }
 
-# typical corner
+# libraries of the corner
 # the kit's SIMPLE libraries carry timing groups on output pins, which STA skips
 suppress_message STA 1212
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+if {[llength [glob -nocomplain $lib_dir/asap7sc7p5t_*VT_${corner}_nldm_2*]] != 15} {
+  puts "no complete set of $corner libraries in $lib_dir"
+  puts "IDLE POWER FAIL"
+  exit 1
+}
 foreach vt {LVT SLVT} {
   foreach family {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${vt}_TT_nldm_2*]
+    read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*]
   }
 }
 foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
@@ -31,7 +37,7 @@ read_db $::env(POWER_DB)
 # only the R buffers' library was read here, which would have left any other
 # R cell without a power model.
 foreach family {AO INVBUF OA SEQ SIMPLE} {
-  read_liberty [glob $lib_dir/asap7sc7p5t_${family}_RVT_TT_nldm_2*]
+  read_liberty [glob $lib_dir/asap7sc7p5t_${family}_RVT_${corner}_nldm_2*]
 }
 read_sdc $::env(POWER_SDC)
 
@@ -108,7 +114,7 @@ set workload [run_power workload $::env(POWER_WORKLOAD_SAIF)]
 set idle [run_power idle $::env(POWER_IDLE_SAIF)]
 
 # summary
-puts "\nstandard-cell power at TT, register file macros excluded"
+puts "\nstandard-cell power at $corner, register file macros excluded"
 puts [format "%-10s %10s %10s %10s %10s %12s" run "internal" "switching" "leakage" "total mW" "annotated"]
 foreach run {workload idle} {
   set figures [set $run]

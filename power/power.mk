@@ -12,11 +12,21 @@ POWER_IDLE_SAIF ?= $(POWER_BUILD)/idle.saif
 
 .PHONY: idle-power power-netlist-changed
 
+# the ratio is a target at SS (idle_power_ss.log). the TT reading
+# (idle_power.log) is the one that releases up to 1.1 reported, and the
+# breakdown reproduces it. both are held to the limit.
+POWER_ENV = POWER_DB=$(POWER_DB) POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) \
+  POWER_WORKLOAD_SAIF=$(POWER_WORKLOAD_SAIF) POWER_IDLE_SAIF=$(POWER_IDLE_SAIF) \
+  POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT)
+
 idle-power: $(POWER_WORKLOAD_SAIF) $(POWER_IDLE_SAIF)
-	set -o pipefail; POWER_DB=$(POWER_DB) POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) \
-	  POWER_WORKLOAD_SAIF=$(POWER_WORKLOAD_SAIF) POWER_IDLE_SAIF=$(POWER_IDLE_SAIF) \
-	  POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT) \
-	  openroad -no_init -exit power/idle_power.tcl 2>&1 | tee $(POWER_BUILD)/idle_power.log
+	status=0; \
+	$(POWER_ENV) POWER_CORNER=SS openroad -no_init -exit power/idle_power.tcl > $(POWER_BUILD)/idle_power_ss.log 2>&1 || status=1; \
+	$(POWER_ENV) POWER_CORNER=TT openroad -no_init -exit power/idle_power.tcl > $(POWER_BUILD)/idle_power.log 2>&1 || status=1; \
+	cat $(POWER_BUILD)/idle_power_ss.log $(POWER_BUILD)/idle_power.log; \
+	grep -qx "IDLE POWER PASS" $(POWER_BUILD)/idle_power_ss.log || status=1; \
+	grep -qx "IDLE POWER PASS" $(POWER_BUILD)/idle_power.log || status=1; \
+	exit $$status
 
 # cell models
 # the kit's combinational models are used as they are for R, renamed for L and SL.

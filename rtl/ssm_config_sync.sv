@@ -40,7 +40,6 @@ module ssm_config_sync (
   output logic [15:0] cfg_slice_height,
   output logic [9:0]  cfg_chunk_size,
   output logic [15:0] cfg_groups_per_line,
-  output logic        cfg_update,
   output logic        commit_done,
 
   output logic        irq_clear,
@@ -150,7 +149,8 @@ module ssm_config_sync (
   end
 
   // interrupt clear and enable writes, apb side
-  // after a core reset the enables are sent again from the APB copy, so that IRQ_ENABLE and the core agree
+  // an enable write that meets a core reset is kept in the APB copy, and after the reset the enables are sent again
+  // from that copy, so that IRQ_ENABLE and the core agree
   logic       irq_busy;
   logic       irq_restoring;
   logic       restore;
@@ -191,7 +191,11 @@ module ssm_config_sync (
       if (!irq_busy) begin
         if (irq_write && !irq_write_done) begin
           if (core_in_reset) begin
+            // the core domain takes the enables from this copy once it leaves reset
             irq_write_done <= 1'b1;
+            if (irq_write_enable) begin
+              apb_irq_enable <= irq_write_data;
+            end
           end else begin
             irq_busy <= 1'b1;
             irq_req <= !irq_ack_seen;
@@ -205,6 +209,9 @@ module ssm_config_sync (
         irq_restoring <= 1'b0;
         irq_req <= 1'b0;
         irq_write_done <= !irq_restoring;
+        if (irq_req_enable) begin
+          apb_irq_enable <= irq_req_data;
+        end
       end else if (irq_req && irq_ack_seen) begin
         irq_busy <= 1'b0;
         irq_restoring <= 1'b0;
@@ -238,24 +245,13 @@ module ssm_config_sync (
 
   // commit, core side
   logic take;
-  logic update_second;
 
   assign take = frame_start_accepted && commit_req_seen && !commit_ack && !apb_in_reset;
-
-  // the update enable lasts two cycles, one to load the slices' local copies
-  // of the geometry and one for the registers that follow them
-  logic take_q;
-
-  assign cfg_update = take_q || update_second;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       commit_ack <= 1'b0;
-      take_q <= 1'b0;
-      update_second <= 1'b0;
     end else begin
-      take_q <= take;
-      update_second <= take_q;
       if (take) begin
         commit_ack <= 1'b1;
       end else if (!commit_req_seen || apb_in_reset) begin

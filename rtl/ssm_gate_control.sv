@@ -3,7 +3,8 @@ module ssm_gate_control #(
 ) (
   input  logic              core_rst,
   input  logic [SLICES-1:0] slice_busy,
-  input  logic              cfg_update,
+  input  logic [SLICES-1:0] slice_stale,
+  input  logic              frame_strobe,
 
   input  logic              packet_busy,
   input  logic              strobe_pending,
@@ -30,7 +31,9 @@ module ssm_gate_control #(
   // core_clk first level
   // every enable comes from a register. a slice's group register runs on the
   // ungated clock, and the group it takes keeps the slice busy for the next edge.
-  assign slice_enable = slice_busy | {SLICES{core_rst || cfg_update}};
+  // the registered frame strobe opens the edge at which a commit loads the
+  // slices' geometry copies, and a stale copy keeps its slice open until it loads.
+  assign slice_enable = slice_busy | slice_stale | {SLICES{core_rst || frame_strobe}};
   assign packet_enable = core_rst || packet_busy || strobe_pending;
 
   assign lane_write_enable = core_rst || fifo_write || write_wake;

@@ -3,6 +3,9 @@ module ssm_input_stage (
   input  logic             free_clk,
   input  logic             rst,
   input  logic             cfg_valid,
+  input  logic             take_first,
+  input  logic             geometry_stale,
+  output logic             at_start,
   input  logic [15:0]      cfg_groups_per_line,
   input  logic [15:0]      cfg_slice_height,
   input  logic [3:0]       active,
@@ -158,6 +161,13 @@ module ssm_input_stage (
   assign end_blocked = (ends_before & offered_last)
                      | (enc_ready & (ends_before | offered_last) & following_last);
 
+  // a stale geometry copy still belongs to the previous frame, so no group
+  // past that frame's last slice end is taken until the new copy is loaded
+  logic stale_blocked;
+
+  assign at_start = (group_count == 16'd0) & (line_count == 16'd0) & !end_pending & !valid_q;
+  assign stale_blocked = geometry_stale & (at_start | ends_before | (enc_ready & offered_last));
+
   // storage checks
   logic [3:0]  bits_fit;
   logic [13:0] occupancy [4];
@@ -177,11 +187,13 @@ module ssm_input_stage (
   assign records_ahead = {1'b0, record_count} + {8'd0, valid_q} + {8'd0, enc_ready};
   assign records_fit = records_ahead <= RecordLimit;
 
+  // a commit taken between frames finds the slice empty, so the frame's first
+  // group fits under any geometry
   always_ff @(posedge free_clk) begin
     if (rst) begin
       enc_ready <= 1'b0;
     end else begin
-      enc_ready <= cfg_valid & (&bits_fit) & records_fit & !end_blocked;
+      enc_ready <= take_first | (cfg_valid & (&bits_fit) & records_fit & !end_blocked & !stale_blocked);
     end
   end
 

@@ -13,8 +13,9 @@ module ssm_lane_distributor (
   output logic        busy
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     STATE_IDLE,
+    STATE_OPEN,
     STATE_LEAD,
     STATE_BURST,
     STATE_TAIL
@@ -25,9 +26,11 @@ module ssm_lane_distributor (
   logic   last_sent;
   logic   sending;
 
-  // The lead cycle opens the forwarded clock gates one cycle ahead of the
-  // first word, and the tail cycle keeps them open for the two cycles after
-  // the last word.
+  // The lane cluster registers the clock enable in front of its gate, which
+  // costs one cycle. The open cycle raises the enable two cycles ahead of the
+  // first word on the lane pins, so that the forwarded clock runs in the cycle
+  // before the burst, and the tail cycle keeps it running for the two cycles
+  // after the last word.
   assign sending = ~fifo_flush & ((state == STATE_LEAD) | ((state == STATE_BURST) & ~last_sent));
 
   always_comb begin
@@ -35,10 +38,12 @@ module ssm_lane_distributor (
     case (state)
       STATE_IDLE, STATE_TAIL: begin
         if (fifo_start)
-          state_next = STATE_LEAD;
+          state_next = STATE_OPEN;
         else
           state_next = STATE_IDLE;
       end
+      STATE_OPEN:
+        state_next = STATE_LEAD;
       default: begin
         if (sending)
           state_next = STATE_BURST;

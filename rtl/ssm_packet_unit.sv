@@ -8,6 +8,7 @@ module ssm_packet_unit #(
   input  logic                 disp_frame_start,
   input  logic                 disp_line_start,
   output logic                 strobe_pending,
+  output logic                 frame_strobe,
   input  logic                 cfg_valid,
   input  logic [2:0]           cfg_slice_count,
   input  logic [9:0]           cfg_chunk_size,
@@ -79,6 +80,7 @@ module ssm_packet_unit #(
   end
 
   assign strobe_pending = frame_start_q | line_start_q;
+  assign frame_strobe = frame_start_q;
 
   // frame and line credits
   logic        frame_begun;

@@ -2,7 +2,12 @@ module ssm_slice (
   input  logic         clk,
   input  logic         free_clk,
   input  logic         rst,
-  input  logic         cfg_valid,
+  input  logic         commit_take,
+  input  logic [3:0]   held_bpc,
+  input  logic [1:0]   held_chroma,
+  input  logic [15:0]  held_groups_per_line,
+  input  logic [15:0]  held_slice_height,
+  input  logic [9:0]   held_chunk_size,
   input  logic [3:0]   cfg_bpc,
   input  logic [1:0]   cfg_chroma,
   input  logic [15:0]  cfg_groups_per_line,
@@ -18,34 +23,65 @@ module ssm_slice (
   output logic [63:0]  chunk_data,
   input  logic         chunk_done,
   output logic         overrun,
+  output logic         geometry_stale,
   output logic         busy
 );
 
   // local geometry copy
   // the shadow registers sit in the north strip and fan out to every band, so
-  // each slice keeps a registered copy beside its own logic. the gate control
-  // holds the slice clock on for two cycles after a commit to load it.
+  // each slice keeps a registered copy beside its own logic. a commit loads it
+  // from the held registers at the same edge as the shadow registers, when the
+  // slice has finished the previous frame. a slice that still takes or drains
+  // the previous frame's groups (after an overrun) keeps the old copy, marks it
+  // stale and loads the shadow registers once it is done, so that the geometry
+  // of a frame is never mixed.
   logic        geometry_valid;
   logic [3:0]  geometry_bpc;
   logic [1:0]  geometry_chroma;
   logic [15:0] geometry_groups_per_line;
   logic [15:0] geometry_slice_height;
   logic [9:0]  geometry_chunk_size;
+  logic        between_frames;
+  logic        load_held;
+  logic        load_shadow;
+  logic        input_at_start;
 
-  always_ff @(posedge clk) begin
+  assign between_frames = input_at_start & !busy;
+  assign load_held = commit_take & between_frames;
+  assign load_shadow = geometry_stale & between_frames & !commit_take;
+
+  always_ff @(posedge free_clk) begin
     if (rst) begin
-      geometry_valid <= 1'b0;
-    end else begin
-      geometry_valid <= cfg_valid;
+      geometry_stale <= 1'b0;
+    end else if (commit_take) begin
+      geometry_stale <= !between_frames;
+    end else if (load_shadow) begin
+      geometry_stale <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    geometry_bpc <= cfg_bpc;
-    geometry_chroma <= cfg_chroma;
-    geometry_groups_per_line <= cfg_groups_per_line;
-    geometry_slice_height <= cfg_slice_height;
-    geometry_chunk_size <= cfg_chunk_size;
+    if (rst) begin
+      geometry_valid <= 1'b0;
+    end else if (load_held || load_shadow) begin
+      geometry_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_held) begin
+      geometry_bpc <= held_bpc;
+      geometry_chroma <= held_chroma;
+      geometry_groups_per_line <= held_groups_per_line;
+      geometry_slice_height <= held_slice_height;
+      geometry_chunk_size <= held_chunk_size;
+    end else if (load_shadow) begin
+      geometry_bpc <= cfg_bpc;
+      geometry_chroma <= cfg_chroma;
+      geometry_groups_per_line <= cfg_groups_per_line;
+      geometry_slice_height <= cfg_slice_height;
+      geometry_chunk_size <= cfg_chunk_size;
+    end
   end
 
   // mux word size, thresholds and delay per DSC 1.2, section 6.8
@@ -81,6 +117,9 @@ module ssm_slice (
     .free_clk            (free_clk),
     .rst                 (rst),
     .cfg_valid           (geometry_valid),
+    .take_first          (load_held),
+    .geometry_stale      (geometry_stale | (commit_take & !between_frames)),
+    .at_start            (input_at_start),
     .cfg_groups_per_line (geometry_groups_per_line),
     .cfg_slice_height    (geometry_slice_height),
     .active              (active),

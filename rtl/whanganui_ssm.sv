@@ -76,7 +76,15 @@ module whanganui_ssm #(
   logic [15:0] cfg_slice_height;
   logic [9:0]  cfg_chunk_size;
   logic [15:0] cfg_groups_per_line;
-  logic        cfg_update;
+  logic        commit_done;
+  logic [3:0]  held_bpc;
+  logic [1:0]  held_chroma;
+  logic [2:0]  held_slice_count;
+  logic [1:0]  held_vc;
+  logic [15:0] held_pic_height;
+  logic [15:0] held_slice_height;
+  logic [9:0]  held_chunk_size;
+  logic [15:0] held_groups_per_line;
 
   // gate enables and gated clocks
   logic [SLICES-1:0] slice_enable;
@@ -94,6 +102,7 @@ module whanganui_ssm #(
   logic [SLICES-1:0]    slice_ready;
   logic [SLICES-1:0]    slice_busy;
   logic [SLICES-1:0]    slice_overrun;
+  logic [SLICES-1:0]    slice_stale;
   logic [SLICES-1:0]    chunk_ready;
   logic [SLICES-1:0]    chunk_read;
   logic [5:0]           chunk_address;
@@ -109,26 +118,32 @@ module whanganui_ssm #(
     );
 
     ssm_slice u_slice (
-      .clk                 (slice_clk[s]),
-      .free_clk            (core_clk),
-      .rst                 (core_rst),
-      .cfg_valid           (cfg_valid),
-      .cfg_bpc             (cfg_bpc),
-      .cfg_chroma          (cfg_chroma),
-      .cfg_groups_per_line (cfg_groups_per_line),
-      .cfg_slice_height    (cfg_slice_height),
-      .cfg_chunk_size      (cfg_chunk_size),
-      .enc_valid           (enc_valid[s]),
-      .enc_ready           (slice_ready[s]),
-      .enc_data            (enc_data[s*144 +: 144]),
-      .enc_size            (enc_size[s*24 +: 24]),
-      .chunk_ready         (chunk_ready[s]),
-      .chunk_read          (chunk_read[s]),
-      .chunk_address       (chunk_address),
-      .chunk_data          (chunk_data[s*64 +: 64]),
-      .chunk_done          (chunk_done[s]),
-      .overrun             (slice_overrun[s]),
-      .busy                (slice_busy[s])
+      .clk                  (slice_clk[s]),
+      .free_clk             (core_clk),
+      .rst                  (core_rst),
+      .commit_take          (commit_done),
+      .held_bpc             (held_bpc),
+      .held_chroma          (held_chroma),
+      .held_groups_per_line (held_groups_per_line),
+      .held_slice_height    (held_slice_height),
+      .held_chunk_size      (held_chunk_size),
+      .cfg_bpc              (cfg_bpc),
+      .cfg_chroma           (cfg_chroma),
+      .cfg_groups_per_line  (cfg_groups_per_line),
+      .cfg_slice_height     (cfg_slice_height),
+      .cfg_chunk_size       (cfg_chunk_size),
+      .enc_valid            (enc_valid[s]),
+      .enc_ready            (slice_ready[s]),
+      .enc_data             (enc_data[s*144 +: 144]),
+      .enc_size             (enc_size[s*24 +: 24]),
+      .chunk_ready          (chunk_ready[s]),
+      .chunk_read           (chunk_read[s]),
+      .chunk_address        (chunk_address),
+      .chunk_data           (chunk_data[s*64 +: 64]),
+      .chunk_done           (chunk_done[s]),
+      .overrun              (slice_overrun[s]),
+      .geometry_stale       (slice_stale[s]),
+      .busy                 (slice_busy[s])
     );
   end
 
@@ -137,6 +152,7 @@ module whanganui_ssm #(
 
   // packet unit
   logic        strobe_pending;
+  logic        frame_strobe;
   logic        fifo_write;
   logic [63:0] fifo_write_data;
   logic        fifo_write_last;
@@ -166,6 +182,7 @@ module whanganui_ssm #(
     .disp_frame_start     (disp_frame_start),
     .disp_line_start      (disp_line_start),
     .strobe_pending       (strobe_pending),
+    .frame_strobe         (frame_strobe),
     .cfg_valid            (cfg_valid),
     .cfg_slice_count      (cfg_slice_count),
     .cfg_chunk_size       (cfg_chunk_size),
@@ -299,14 +316,6 @@ module whanganui_ssm #(
   logic        apb_frame_busy;
   logic [3:0]  apb_irq_status;
   logic [3:0]  apb_irq_enable;
-  logic [3:0]  held_bpc;
-  logic [1:0]  held_chroma;
-  logic [2:0]  held_slice_count;
-  logic [1:0]  held_vc;
-  logic [15:0] held_pic_height;
-  logic [15:0] held_slice_height;
-  logic [9:0]  held_chunk_size;
-  logic [15:0] held_groups_per_line;
 
   ssm_clock_gate u_apb_gate (
     .clk         (apb_clk),
@@ -351,7 +360,6 @@ module whanganui_ssm #(
 
   // configuration transfer
   logic [3:0] irq_status;
-  logic       commit_done;
   logic       irq_clear;
   logic       irq_enable_write;
   logic [3:0] irq_write_value;
@@ -392,7 +400,6 @@ module whanganui_ssm #(
     .cfg_slice_height     (cfg_slice_height),
     .cfg_chunk_size       (cfg_chunk_size),
     .cfg_groups_per_line  (cfg_groups_per_line),
-    .cfg_update           (cfg_update),
     .commit_done          (commit_done),
     .irq_clear            (irq_clear),
     .irq_enable_write     (irq_enable_write),
@@ -421,7 +428,8 @@ module whanganui_ssm #(
   ) u_gate_control (
     .core_rst          (core_rst),
     .slice_busy        (slice_busy),
-    .cfg_update        (cfg_update),
+    .slice_stale       (slice_stale),
+    .frame_strobe      (frame_strobe),
     .packet_busy       (packet_busy),
     .strobe_pending    (strobe_pending),
     .fifo_write        (fifo_write),

@@ -89,8 +89,8 @@ reason = "each domain's synchronized reset crosses to the other as an indication
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile.held_*_reg"]
-to = ["u_config.cfg_*_reg"]
-reason = "held geometry, stable from the commit request until its acknowledge, loaded in the core domain after the synchronized request"
+to = ["u_config.cfg_*_reg", "gen_slice[*].u_slice.geometry_*_reg"]
+reason = "held geometry, stable from the commit request until its acknowledge, loaded in the core domain after the synchronized request into the shadow registers and the slices' copies"
 
 [[crossing]]
 scheme = "qualified"
