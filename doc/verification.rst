@@ -522,9 +522,9 @@ manifest check against views of another layout.
      - tightened limits; a lane delay cell bypassed in a scratch copy
    * - ``idle-power``
      - standard-cell power of the ``idle`` run at most 15% of the
-       ``workload`` run
+       ``workload`` run, at SS and at TT
      - the two activity files swapped (575%); a port-only annotation (0.2%
-       of pins)
+       of pins); a corner without its libraries; a limit of 1%
    * - ``scan-chains``
      - every chain of the final database traced from ``scan_in`` to
        ``scan_out`` against the chain file: each flop at its position, the
@@ -564,11 +564,13 @@ bench on the final netlist with Verilator, with the kit's combinational
 models and ``power/cells.v`` for flops and clock gates, whose enable latch
 keeps a closed gate's tree still. Each run writes a SAIF file over a window:
 four lines of the second workload frame, or eight idle lines with no APB
-access and no HS burst. OpenSTA reads both at the typical corner with the
-layout's parasitics and leaves the register file macros out of both sums.
-It reads the TT libraries of all three thresholds, since the threshold
-voltage stage gives the layout R cells; until 8c92e52 it read only the R
-buffers' library beside the L and SL ones. The check fails above 15%, when
+access and no HS burst. OpenSTA reads both with the layout's parasitics,
+once at SS (0.63 V, 100 C), the corner of the targets, and once at TT, and
+leaves the register file macros out of both sums. Releases up to 1.1
+reported the TT reading only. Each reading takes the libraries of all three
+thresholds, since the threshold voltage stage gives the layout R cells, and
+fails when its corner lacks any of the 15. The check fails above 15% at
+either corner, when
 either file annotates fewer than 95% of the pins, when the report lacks a
 figure, or when a standard cell other than fill, decap and tap cells has no
 power model, which would count as zero: the reading as it was before

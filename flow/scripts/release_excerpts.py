@@ -109,8 +109,7 @@ POWER_ROW = re.compile(r"^(workload|idle)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\
 RATIO = re.compile(r"^idle to workload ratio ([\d.]+)% \(limit (\d+)%\)$")
 
 
-def idle_power(build, run):
-    log = build / "power" / "idle_power.log"
+def power_reading(log):
     lines = read(log)
     rows, ratio, verdict = {}, None, None
     for line in lines:
@@ -124,6 +123,12 @@ def idle_power(build, run):
             verdict = line
     if set(rows) != {"workload", "idle"} or ratio is None or verdict is None:
         raise ExcerptError(f"{log}: power rows, ratio or verdict missing")
+    return rows, ratio, verdict
+
+
+def idle_power(build, run):
+    logs = {"SS": build / "power" / "idle_power_ss.log", "TT": build / "power" / "idle_power.log"}
+    readings = {corner: power_reading(log) for corner, log in logs.items()}
     runs = {}
     for name in ("workload", "idle"):
         bench_log = build / "power" / f"{name}.log"
@@ -131,22 +136,27 @@ def idle_power(build, run):
         if "BENCH PASS" not in bench:
             raise ExcerptError(f"{bench_log}: no BENCH PASS line")
         runs[name] = bench[-1]
-    out = header("Idle to full-load power", run, [str(log), str(build / "power" / "workload.log"),
+    out = header("Idle to full-load power", run, [str(logs["SS"]), str(logs["TT"]),
+                                                  str(build / "power" / "workload.log"),
                                                   str(build / "power" / "idle.log")])
-    out += ["Standard-cell power at TT from the final netlist and SPEF, with switching activity from two",
-            "gate-level runs of the bench at 850 MHz (SAIF). The register file macros are left out, as the",
-            "requirements count standard cells.", "",
+    out += ["Standard-cell power from the final netlist and SPEF, with switching activity from two",
+            "gate-level runs of the bench at 850 MHz (SAIF), read at SS (0.63 V, 100 C), the corner of the",
+            "targets, and at TT. The register file macros are left out, as the requirements count standard",
+            "cells.", "",
             "- Workload: the ``workload`` test, four lines of its second frame, from its first line strobe.",
             "- Idle: the ``idle`` test, eight lines from its second strobe, clear of the register accesses.", "",
             ".. list-table::", "   :header-rows: 1", "",
-            "   * - run", "     - internal (mW)", "     - switching (mW)", "     - leakage (mW)", "     - total (mW)",
-            "     - annotated pins"]
-    for name in ("workload", "idle"):
-        internal, switching, leakage, total, annotated = rows[name]
-        out += [f"   * - {name}", f"     - {internal}", f"     - {switching}", f"     - {leakage}",
-                f"     - {total}", f"     - {annotated}%"]
-    out += ["", f"Idle to workload ratio {ratio[0]}% against {ratio[1]}%: ``{verdict}``.", "",
-            "Last line of each bench run:", ""]
+            "   * - corner", "     - run", "     - internal (mW)", "     - switching (mW)", "     - leakage (mW)",
+            "     - total (mW)", "     - annotated pins"]
+    for corner, (rows, _, _) in readings.items():
+        for name in ("workload", "idle"):
+            internal, switching, leakage, total, annotated = rows[name]
+            out += [f"   * - {corner}", f"     - {name}", f"     - {internal}", f"     - {switching}",
+                    f"     - {leakage}", f"     - {total}", f"     - {annotated}%"]
+    out.append("")
+    for corner, (_, ratio, verdict) in readings.items():
+        out.append(f"- {corner}: idle to workload ratio {ratio[0]}% against {ratio[1]}%, ``{verdict}``.")
+    out += ["", "Last line of each bench run:", ""]
     for name in ("workload", "idle"):
         out.append(f"- {name}: ``{runs[name]}``")
     return out
