@@ -181,11 +181,19 @@ below, and after the last slice row of a frame to the next frame.
 A frame's first group must not be offered before the second ``core_clk``
 cycle after that frame's ``disp_frame_start`` (the strobe in cycle c, the
 first group in cycle c+2 or later), because a geometry commit that the strobe
-takes reaches the slices only then. ``enc_ready`` is low while the block has no committed
-geometry, while the core domain is in reset, and whenever taking a group
-could overflow the slice's storage. On the sustained workload (8 bits per
-component, 8 bits per pixel, at the panel's line pace) ``enc_ready`` stays
-high whenever ``enc_valid`` is high.
+takes reaches the slices only then. At a core reset the encoders drop
+``enc_valid`` and abandon the interrupted frame's groups. The next frame's
+first group follows the rule above.
+
+``enc_ready`` is low while the block has no committed geometry, while the
+core domain is in reset, and whenever taking a group could overflow the
+slice's storage. After a commit it is high from cycle c+2 in every slice that
+has finished the previous frame's groups, also after the first commit from
+reset. A slice that still takes or drains them keeps ``enc_ready`` low for
+every group past that frame's last slice end until it has loaded the new
+geometry (see Commit). On the sustained workload (8 bits per component,
+8 bits per pixel, at the panel's line pace) ``enc_ready`` stays high whenever
+``enc_valid`` is high.
 
 Substream multiplexing
 ----------------------
@@ -259,16 +267,19 @@ is all zeros, so that every slice gives exactly ``slice_height`` chunks.
 
 A mux stream longer than ``slice_height * C`` bytes is outside DSC's rate
 control. Its bytes beyond that length are dropped, and ``IRQ_STATUS.overrun``
-is set.
+is set at most 512 ``core_clk`` cycles after the slice's last group has been
+taken and the packet of its last line has been written to the lane FIFO,
+whichever is later.
 
 Line packets
 ------------
 
 The packet of frame line ``L`` is sent once every active slice has finished
-its chunk for line ``L`` and a line credit is available. Each
-``disp_line_start`` adds one credit and each packet uses one. A strobe that
-arrives while no chunk is ready is therefore kept, and packets that are still
-due after a frame's last strobe are sent without waiting. Credits are
+its chunk for line ``L`` and a line credit is available. Each ``core_clk``
+cycle with ``disp_line_start`` high adds one credit, so strobes may come in
+consecutive cycles, and each packet uses one. A strobe that arrives while no
+chunk is ready is therefore kept, and packets that are still due after a
+frame's last strobe are sent without waiting. Credits are
 cleared by a ``disp_frame_start`` that finds the previous frame finished, and
 a ``disp_line_start`` in the same cycle as that frame start is the new
 frame's first credit. Credits saturate at 65,535. A line whose packet is lost
@@ -325,7 +336,8 @@ the PHY samples them on the falling edge. The forwarded clock runs in the
 cycle before a burst, in every cycle of the burst and in the two cycles after
 it, and is low otherwise, so the PHY sees the request low on a falling edge
 before and after every burst. A burst starts once the lane FIFO is full or
-holds the burst's last word, so that it cannot run dry. A lane word lost to a
+holds the burst's last word, so that it cannot run dry while the ``lane_clk``
+period is at least 2.75 times the ``core_clk`` period. A lane word lost to a
 reset in the cycle before a burst leaves that cycle's clock pulse with no
 burst after it.
 
@@ -356,7 +368,8 @@ writes.
    * - ``0x008``
      - ``STATUS``
      - RO
-     - 0 ``commit_pending``, 1 ``configured``, 2 ``frame_busy``
+     - 0 ``commit_pending``, 1 ``configured``, 2 ``frame_busy``: set by a
+       frame start that starts a frame, cleared when the frame is finished
      - 0
    * - ``0x00C``
      - ``IRQ_STATUS``
@@ -392,8 +405,9 @@ writes.
    * - ``0x030``
      - ``DERIVED``
      - RO
-     - 9:0 ``chunk_size`` in bytes, 31:16 ``groups_per_line``, from the
-       current register values
+     - 9:0 ``chunk_size`` in bytes, its low 10 bits (the commit check uses
+       the whole value), 31:16 ``groups_per_line``, from the current register
+       values
      - 0
 
 The geometry registers are ``FORMAT``, ``PIC_SIZE``, ``SLICE_SIZE`` and
@@ -411,8 +425,19 @@ effect when the values are illegal: ``bpc`` not 8, 10 or 12, ``slice_count``
 domain takes it at the first ``disp_frame_start`` that finds the previous
 frame finished (or no frame started since the core domain left reset). There
 the geometry is loaded, ``STATUS.configured`` is set, ``IRQ_STATUS.commit_done``
-is set and the request ends. The new geometry applies from that frame on. A
-frame is finished once ``pic_height`` packets of it have been sent.
+is set and the request ends. ``CTRL.commit`` and ``STATUS.commit_pending``
+fall at most 2 ``core_clk`` and 3 ``apb_clk`` cycles after that strobe. The
+new geometry applies from that frame on. A frame is finished once
+``pic_height`` packets of it have been sent. A ``disp_frame_start`` while the
+block has no committed geometry and no commit pending has no effect.
+
+Each slice loads the new geometry at the start of cycle c+2 after the strobe
+in cycle c if it has finished the previous frame's groups. A slice that still
+takes or drains them keeps the previous geometry for them and refuses every
+group past that frame's last slice end. This can follow an overrun, whose
+excess bytes let the frame's packets finish before the slice's last groups.
+The slice loads the new geometry once it has drained, and only then takes the
+new frame's groups.
 
 While a commit is pending, a write to a geometry register is rejected with
 ``apb_pslverr`` and changes nothing, so that the values loaded are the values
@@ -423,7 +448,9 @@ Interrupts
 ^^^^^^^^^^
 
 ``IRQ_STATUS`` lives in the core domain, and ``irq`` is high while any bit of
-``IRQ_STATUS & IRQ_ENABLE`` is set.
+``IRQ_STATUS`` is set whose enable is set in the core domain's copy of the
+enables. That copy equals ``IRQ_ENABLE`` except after an APB reset and, after
+a core reset, until the enables are restored (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -443,10 +470,14 @@ Interrupts
 A write to ``IRQ_STATUS`` clears the bits written as 1, and a write to
 ``IRQ_ENABLE`` sets the enables. Both pass to the core domain at once, and
 the APB transfer completes (``apb_pready`` high) only after the core domain
-has applied the write, about 4 ``apb_clk`` cycles later. ``irq`` reflects
-the change within 4 ``core_clk`` cycles after that completion. A bit that is
-set by its event in the same ``core_clk`` cycle as its clear is applied stays
-set.
+has applied the write, after 4 wait states, and ``irq`` reflects the change
+within 4 ``core_clk`` cycles after the completion. A transfer that starts
+within 10 ``apb_clk`` cycles after the release of ``core_rst_n`` can take up
+to 10 wait states, because it waits while the enables are restored. During a
+core reset the transfer completes without the core domain, within 4 wait
+states, and an enable write takes effect when the enables are restored (see
+Resets). A bit that is set by its event in the same ``core_clk`` cycle as its
+clear is applied stays set.
 
 Reads of ``STATUS`` and ``IRQ_STATUS`` return a copy that the core domain
 refreshes continuously, at most 8 ``apb_clk`` cycles old.
@@ -472,9 +503,11 @@ Requests that meet
      - the write is rejected while the commit is pending, so the core loads
        the committed values
    * - commit request and ``disp_frame_start`` in the same cycle
-     - the request is taken at that strobe only if it reached the core domain
-       before it; otherwise at the next one. Either order is allowed, and the
-       geometry of a frame is never mixed
+     - the request is taken at that strobe if it reached the core domain by
+       the end of the strobe's cycle, and otherwise at the next one. A
+       request reaches the core domain at most 2 ``apb_clk`` and
+       5 ``core_clk`` cycles after its transfer completes. Either order is
+       allowed, and the geometry of a frame is never mixed
    * - interrupt event and its clear
      - the event wins, and the bit stays set
    * - two writes to ``IRQ_STATUS`` or ``IRQ_ENABLE``
@@ -486,8 +519,13 @@ Requests that meet
    * - lane FIFO full
      - the packet unit waits; no data is lost
    * - lane FIFO empty inside a burst
-     - cannot occur while ``core_clk`` runs at least twice as fast as
-       ``lane_clk``, because the packet unit writes 8 bytes a cycle
+     - cannot occur while the ``lane_clk`` period is at least 2.75 times the
+       ``core_clk`` period (4.53 at the rated clocks). The 8 entries must
+       cover the round trip of an entry, which is 4 ``lane_clk`` cycles
+       through the write pointer synchronizer and the read, and 11
+       ``core_clk`` cycles through the read pointer synchronizer, the packet
+       unit's four-stage pipeline and an item in it that completes no lane
+       word
    * - reset of one domain and a transfer in flight
      - see Resets
 
@@ -511,22 +549,38 @@ other domains go on.
        returns to unconfigured, so ``STATUS.configured`` is 0 and a new
        commit is needed. ``enc_ready`` is 0 from the first ``core_clk`` edge
        of the reset until a commit has been taken. A pending commit request
-       is cancelled without ``commit_done``. The lane FIFO is flushed, and a
-       burst in progress ends at the next lane word. ``irq`` is 0.
+       is cancelled without ``commit_done``. A commit requested during the
+       reset stays pending and is taken at the first ``disp_frame_start``
+       after it has reached the core domain, at most 3 ``apb_clk`` and
+       4 ``core_clk`` cycles after the release, except one requested in the
+       first 3 ``apb_clk`` cycles of the reset, which is cancelled.
+       ``CTRL.commit`` shows which. The lane FIFO is flushed, and a burst in
+       progress ends at most 2 ``core_clk`` and 3 ``lane_clk`` cycles after
+       ``core_rst_n`` is asserted. ``irq`` is 0. An ``IRQ_ENABLE`` write
+       that meets the reset, or comes just after it, takes effect. The core
+       domain then takes its enables from ``IRQ_ENABLE``, at most
+       11 ``apb_clk`` cycles after the release.
    * - ``lane_rst_n``
      - 8 ``lane_clk`` cycles
      - The lane outputs go low and the forwarded clocks stop. The lane FIFO
-       is flushed, and the packet in progress is discarded in the core
-       domain. After release, the next burst starts with the header of a new
-       line's packet. Lines whose packets were lost are not sent again; the
-       slices go on with the frame.
+       is flushed. Every packet that has begun but has not left the lanes
+       when the core domain sees the reset (within 1 ``lane_clk`` and
+       2 ``core_clk`` cycles of its assertion) is lost, the one being written
+       included. ``frame_done`` is set when the frame's last packet is among
+       them. After release, the next burst starts with the header of a new
+       line's packet. Lines whose packets were lost are not sent again, and
+       the slices go on with the frame.
    * - ``apb_rst_n``
      - 8 ``apb_clk`` cycles
      - The registers return to their reset values and ``apb_pready`` is 0.
-       A pending commit request is cancelled, and the core domain keeps its
-       geometry and goes on. A clear or enable write in flight is dropped.
-       The core domain raises no commit and changes no enable because of this
-       reset.
+       ``IRQ_ENABLE`` then reads 0, while ``irq`` follows the core domain's
+       enables until the next ``IRQ_ENABLE`` write or core reset. A pending
+       commit request is cancelled, and the core domain keeps its geometry
+       and goes on. ``apb_rst_n`` is the APB bus reset, so the master
+       abandons a transfer in flight. It has no effect. A clear or enable
+       write in flight is abandoned too, but the core domain may already have
+       applied it. The core domain raises no commit and changes no enable
+       because of this reset.
 
 No port takes a transfer while the logic behind it is in reset:
 ``enc_ready`` is 0 in core reset, ``apb_pready`` is 0 in APB reset, and
