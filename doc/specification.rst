@@ -218,7 +218,11 @@ The lanes carry 64 bits a ``lane_clk`` cycle (12 Gb/s). A line's burst is the
 1,446-byte long packet, a 6-byte null packet and the 4-byte end of
 transmission, 1,456 bytes in 182 lane cycles, so the lanes are busy for 37%
 of each line. The packet unit writes 8 bytes a ``core_clk`` cycle, 4.5 times
-the lanes' rate, so the 8-entry lane FIFO never runs empty inside a burst.
+the lanes' rate. The 8-entry lane FIFO runs empty inside a burst only when the
+``lane_clk`` period is under 2.75 times the ``core_clk`` period (4.53 here),
+because its entries must cover the round trip of an entry through both
+pointer synchronizers and the packet unit's pipeline (interface document,
+Requests that meet).
 The slices take a line's groups in 120 or 160 cycles, 5% or 7% of the line,
 and the block is idle for the rest.
 
