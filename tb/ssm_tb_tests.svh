@@ -87,8 +87,9 @@ task automatic test_fill();
   for (int k = 0; k < 4; k++) begin
     fill_substream = substream[k];
     run_frame(make_geometry(depth[k], chroma[k], slices, 0, 2, 375, 2, 0), CONTENT_FILL, 4, 0);
-    report_frame($sformatf("fill substream %0d", fill_substream));
+    first_group_check($sformatf("fill substream %0d", fill_substream));
   end
+  first_group_frames();
 endtask
 
 task automatic test_release();
@@ -1121,4 +1122,71 @@ task automatic test_vectors();
   $fclose(fd);
   if (files == 0)
     fail("tests/cases/vectors.lst names no file");
+endtask
+
+// frame start and each slice's first offer and first group after it
+longint core_cycle = 0;
+longint strobe_cycle = -1;
+longint offer_cycle [MAX_SLICES] = '{default: -1};
+longint take_cycle [MAX_SLICES] = '{default: -1};
+longint last_take_cycle [MAX_SLICES] = '{default: -1};
+
+always @(posedge core_clk) begin
+  core_cycle++;
+  if (disp_frame_start) begin
+    strobe_cycle = core_cycle;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      offer_cycle[s] = -1;
+      take_cycle[s] = -1;
+    end
+  end
+  for (int s = 0; s < MAX_SLICES; s++) begin
+    if (enc_valid[s] && offer_cycle[s] < 0)
+      offer_cycle[s] = core_cycle;
+    if (enc_valid[s] && enc_ready[s] && take_cycle[s] < 0)
+      take_cycle[s] = core_cycle;
+    if (enc_valid[s] && enc_ready[s])
+      last_take_cycle[s] = core_cycle;
+  end
+end
+
+task automatic first_group_check(string run);
+  report_frame(run);
+  for (int s = 0; s < geometry.slice_count; s++) begin
+    if (offer_cycle[s] != strobe_cycle + 2)
+      fail($sformatf("bench: slice %0d first offered %0d cycles after the frame start", s, offer_cycle[s] - strobe_cycle));
+    if (take_cycle[s] != strobe_cycle + 2)
+      fail($sformatf("%s: slice %0d took its first group in cycle c+%0d of frame %0d, expected c+2 (frame start in cycle c)",
+                     run, s, take_cycle[s] - strobe_cycle, frame_number));
+  end
+endtask
+
+// a core reset asserted on a core_clk edge races the bench's reset watchers, so it starts between edges
+task automatic core_reset_between_edges(int cycles);
+  @(posedge core_clk);
+  #(DRIVE);
+  core_reset(cycles);
+endtask
+
+task automatic first_group_frames();
+  geometry_t g;
+  geometry_t other;
+
+  g = make_geometry(8, 0, slices, 0, 2, 30, 2, 0);
+  prepare_frame(g, CONTENT_WORKLOAD);
+  g = fit_bpp(g, 32);
+  other = make_geometry(10, 2, slices, 1, 2, 21, 1, 0);
+  prepare_frame(other, CONTENT_WORKLOAD);
+  other = fit_bpp(other, 32);
+
+  core_reset_between_edges(64 + $urandom_range(16));
+  core_reset_drain();
+  run_frame(g, CONTENT_WORKLOAD, 200, 0);
+  first_group_check("fill first commit after a core reset");
+  run_frame(g, CONTENT_WORKLOAD, 200, 0);
+  first_group_check("fill frame without a commit");
+  run_frame(g, CONTENT_WORKLOAD, 200, 0, 8, 0, 1);
+  first_group_check("fill same geometry committed again");
+  run_frame(other, CONTENT_WORKLOAD, 200, 0);
+  first_group_check("fill new geometry");
 endtask
