@@ -769,6 +769,7 @@ task automatic test_resets_alone();
   core_reset_drain();
   run_frame(g, CONTENT_WORKLOAD, 600, 1);
   report_frame("resets_alone interrupt clear swept after a core reset");
+  enable_reset_sweeps();
 endtask
 
 task automatic test_resets_min();
@@ -1189,4 +1190,151 @@ task automatic first_group_frames();
   first_group_check("fill same geometry committed again");
   run_frame(other, CONTENT_WORKLOAD, 200, 0);
   first_group_check("fill new geometry");
+endtask
+
+// irq against the status bits set now and the enables the core should hold
+task automatic irq_follows(logic [3:0] enable, string when);
+  logic [31:0] data;
+  status_settle();
+  reg_read(ADDR_IRQ_STATUS, data);
+  repeat (5) @(posedge core_clk);
+  if (irq != ((data[3:0] & enable) != 0))
+    fail($sformatf("%s: irq %b with IRQ_STATUS %h and IRQ_ENABLE %h", when, irq, data, enable));
+endtask
+
+task automatic enable_read_check(logic [3:0] written, string when);
+  logic [31:0] data;
+  reg_read(ADDR_IRQ_ENABLE, data);
+  if (data != 32'(written))
+    fail($sformatf("IRQ_ENABLE reads %h after %h was written %s", data, written, when));
+endtask
+
+// commit_done alone set, judged against the enables
+task automatic commit_irq_check(geometry_t g, logic [3:0] enable, string when);
+  configure(g);
+  frame_start();
+  irq_follows(enable, when);
+  reg_write(ADDR_IRQ_STATUS, 32'h2);
+endtask
+
+// overrun alone set, judged against the enables
+task automatic overrun_irq_check(geometry_t g, logic [3:0] enable, string when);
+  logic [31:0] data;
+
+  heavy_row = 0;
+  prepare_frame(g, CONTENT_WORKLOAD);
+  heavy_row = -1;
+  configure(g);
+  pace_free = 1;
+  line_paced = 0;
+  frame_start();
+  launch_frame();
+  if (!expected_overrun)
+    fail("bench: overrun content fits its chunks");
+  fork
+    pace_lines(g.pic_height, 200);
+    begin
+      commit_check();
+      wait_frame();
+    end
+  join
+  status_settle();
+  reg_read(ADDR_IRQ_STATUS, data);
+  if (data[3:0] != 4'b1001)
+    fail($sformatf("%s: IRQ_STATUS %h after an overrun frame", when, data));
+  reg_write(ADDR_IRQ_STATUS, 32'h1);
+  irq_follows(enable, when);
+  reg_write(ADDR_IRQ_STATUS, 32'h8);
+endtask
+
+task automatic enable_reset_sweeps();
+  geometry_t g;
+  geometry_t heavy;
+  logic [3:0] previous;
+  logic [3:0] written;
+
+  g = make_geometry(8, 0, slices, 0, 2, 6, 1, 0);
+  prepare_frame(g, CONTENT_WORKLOAD);
+  g = fit_bpp(g, 16);
+  heavy = make_geometry(8, 0, slices, 0, 2, 60, 2, 170);
+
+  // write two apb_clk cycles into a core reset
+  enable_write(4'h0);
+  fork
+    core_reset_between_edges(64);
+    begin
+      wait (!core_rst_n);
+      repeat (2) @(posedge apb_clk);
+      reg_write(ADDR_IRQ_ENABLE, 32'h2);
+    end
+  join
+  apb_enable = 4'h2;
+  core_enable = 4'h2;
+  repeat (20) @(posedge apb_clk);
+  enable_read_check(4'h2, "two apb_clk cycles into a core reset");
+  core_reset_drain();
+  commit_irq_check(g, 4'h2, "enable 2 written two apb_clk cycles into a core reset");
+  run_frame(g, CONTENT_WORKLOAD, 200, 0);
+  report_frame("resets_alone write in a core reset");
+
+  // the same in each apb_clk cycle of the reset
+  for (int offset = 0; offset < 8; offset++) begin
+    previous = offset % 2 ? 4'h2 : 4'h0;
+    written = previous ^ 4'h2;
+    enable_write(previous);
+    fork
+      core_reset_between_edges(64);
+      begin
+        wait (!core_rst_n);
+        repeat (offset) @(posedge apb_clk);
+        reg_write(ADDR_IRQ_ENABLE, written);
+      end
+    join
+    apb_enable = written;
+    core_enable = written;
+    repeat (20) @(posedge apb_clk);
+    enable_read_check(written, $sformatf("%0d apb_clk cycles into a core reset", offset));
+    core_reset_drain();
+    commit_irq_check(g, written, $sformatf("enable %h written %0d apb_clk cycles into a core reset", written, offset));
+  end
+  $display("resets_alone: enable written in each apb_clk cycle of a core reset");
+
+  // write in flight when the reset is asserted, its setup 0 to 60 ns before
+  for (int offset = 0; offset <= 60; offset += 5) begin
+    previous = offset % 10 ? 4'h2 : 4'h0;
+    written = previous ^ 4'h2;
+    enable_write(previous);
+    @(posedge apb_clk);
+    fork
+      reg_write(ADDR_IRQ_ENABLE, written);
+      begin
+        #(DRIVE + offset);
+        core_reset_between_edges(64);
+      end
+    join
+    apb_enable = written;
+    core_enable = written;
+    repeat (20) @(posedge apb_clk);
+    enable_read_check(written, $sformatf("with its setup about %0d ns before a core reset", offset));
+    core_reset_drain();
+    commit_irq_check(g, written, $sformatf("enable %h written with its setup about %0d ns before a core reset", written, offset));
+  end
+  $display("resets_alone: enable write in flight at a core reset");
+
+  // two writes from the first apb_clk cycles after the release
+  for (int offset = 0; offset < 8; offset++) begin
+    enable_write(4'h0);
+    core_reset_between_edges(64);
+    repeat (offset) @(posedge apb_clk);
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    reg_write(ADDR_IRQ_ENABLE, 32'h7);
+    apb_enable = 4'h7;
+    core_enable = 4'h7;
+    enable_read_check(4'h7, $sformatf("after F, %0d apb_clk cycles after a core reset", offset));
+    core_reset_drain();
+    overrun_irq_check(heavy, 4'h7, $sformatf("enables F then 7 written %0d apb_clk cycles after a core reset", offset));
+  end
+  $display("resets_alone: enables written after a core reset");
+  run_frame(g, CONTENT_WORKLOAD, 200, 0);
+  report_frame("resets_alone after the sweeps");
 endtask
