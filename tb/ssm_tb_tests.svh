@@ -155,6 +155,7 @@ task automatic test_slice_end();
   report_frame("slice_end one group a line");
   run_frame(make_geometry(10, 1, slices, 3, 26, 6, 13, 0), CONTENT_WORKLOAD, 200, 1);
   report_frame("slice_end thirteen lines a slice");
+  single_group_frames();
 endtask
 
 task automatic test_backpressure();
@@ -1337,4 +1338,25 @@ task automatic enable_reset_sweeps();
   $display("resets_alone: enables written after a core reset");
   run_frame(g, CONTENT_WORKLOAD, 200, 0);
   report_frame("resets_alone after the sweeps");
+endtask
+
+task automatic single_group_frames();
+  geometry_t wide;
+  geometry_t single;
+  int count;
+
+  count = slices < 3 ? slices : 3;
+  wide = make_geometry(8, 0, count, 0, 2, 30, 2, 128);
+  single = make_geometry(8, 0, count, 0, 3, 3, 1, 1023);
+
+  run_frame(wide, CONTENT_WORKLOAD, 200, 0);
+  report_frame("slice_end 30-pixel slices");
+  run_frame(single, CONTENT_RANDOM, 100, 0);
+  report_frame("slice_end one group a slice after another geometry");
+  run_frame(single, CONTENT_WORKLOAD, 100, 0);
+  report_frame("slice_end one group a slice again");
+  run_frame(wide, CONTENT_RANDOM, 200, 0);
+  report_frame("slice_end 30-pixel slices again");
+  run_frame(single, CONTENT_HEAVY, 100, 0);
+  report_frame("slice_end one group a slice, heavy");
 endtask
