@@ -183,6 +183,7 @@ task automatic test_backpressure();
   if (stall_cycles == 0)
     fail("bench: enc_ready never held a group back");
   $display("backpressure: %0d cycles with a group held back", stall_cycles);
+  overrun_commit_frames();
 endtask
 
 // interrupt clear against an event in a swept core cycle
@@ -1359,4 +1360,210 @@ task automatic single_group_frames();
   report_frame("slice_end 30-pixel slices again");
   run_frame(single, CONTENT_HEAVY, 100, 0);
   report_frame("slice_end one group a slice, heavy");
+endtask
+
+// largest legal element in every active substream
+function automatic void largest_elements(geometry_t g);
+  for (int s = 0; s < g.slice_count; s++)
+    foreach (frame_groups[s][i])
+      for (int j = 0; j < 4; j++)
+        if (substream_active(g.chroma, j))
+          frame_groups[s][i].size[j] = 6'(size_limit(g, j));
+endfunction
+
+// content that fits its chunks, so that any overrun flagged belongs to the frame before
+function automatic void prepare_fitting(geometry_t g, int content);
+  int attempt = 0;
+  do begin
+    if (++attempt > 20)
+      fail("bench: no content found that fits its chunks");
+    prepare_frame(g, content);
+    model_overrun = 0;
+    for (int s = 0; s < g.slice_count; s++)
+      for (int row = 0; row < slice_rows(g); row++)
+        if (row_mux_bytes(g, s, row) > g.slice_height * chunk_bytes(g))
+          model_overrun = 1;
+  end while (model_overrun);
+endfunction
+
+// slice 0 offers when its allowance allows, in percent of cycles or once every interval cycles
+bit trickle = 0;
+
+task automatic trickle_feed(int percent, int interval);
+  int count = 0;
+  while (trickle) begin
+    @(posedge core_clk);
+    count++;
+    if (interval > 0 ? count % interval == 0 : $urandom_range(99) < percent)
+      allowance[0] = 1;
+  end
+endtask
+
+task automatic geometry_write(geometry_t g);
+  reg_write(ADDR_FORMAT, g.bpc | g.chroma << 4 | g.slice_count << 8 | g.vc << 12);
+  reg_write(ADDR_PIC_SIZE, g.pic_height);
+  reg_write(ADDR_SLICE_SIZE, g.slice_width | g.slice_height << 16);
+  reg_write(ADDR_BPP, g.bpp);
+  reg_expect(ADDR_DERIVED, {16'(groups_per_line(g)), 6'h0, 10'(chunk_bytes(g))});
+endtask
+
+// frame_done and overrun of a frame whose slices still send groups
+task automatic old_frame_status();
+  logic [31:0] data;
+  status_settle();
+  reg_read(ADDR_IRQ_STATUS, data);
+  if (data[3:0] != 4'b1001)
+    fail($sformatf("frame %0d: IRQ_STATUS %h once its packets have left, expected frame_done and overrun", frame_number,
+                   data));
+  reg_write(ADDR_IRQ_STATUS, 32'h1);
+endtask
+
+task automatic commit_written(geometry_t next);
+  reg_write(ADDR_CTRL, 1);
+  reg_expect(ADDR_CTRL, 1, 1);
+  pending_geometry = next;
+  commit_pending = 1;
+  repeat (3) @(posedge apb_clk);
+endtask
+
+// one slice, one group every 41 cycles, both packets long before the last group
+int last_group_gap = 0;
+
+task automatic slow_slice_commit(int count, int delay);
+  geometry_t old;
+  geometry_t next;
+
+  old = make_geometry(10, 2, 1, 0, 2, 300, 2, 16);
+  next = make_geometry(12, 1, count, 0, 3, 255, 3, 186);
+  prepare_frame(old, CONTENT_RANDOM);
+  largest_elements(old);
+  configure(old);
+  pace_free = 0;
+  line_paced = 0;
+  frame_start();
+  launch_frame(1);
+  if (!expected_overrun)
+    fail("bench: the first frame fits its chunks");
+  trickle = 1;
+  fork
+    trickle_feed(0, 41);
+  join_none
+  fork
+    begin
+      repeat (16) @(posedge core_clk);
+      pace_lines(old.pic_height, 4);
+    end
+    begin
+      commit_check();
+      geometry_write(next);
+      wait (expect_list.size() == 0);
+      if (send_queue[0].size() < groups_per_row(old) / 4)
+        fail($sformatf("bench: the packets left with only %0d groups to go", send_queue[0].size()));
+      old_frame_status();
+      wait_frame();
+    end
+  join
+  trickle = 0;
+  report_frame("backpressure one slice, 41 cycles a group");
+
+  // the commit a while after the last group
+  repeat (delay) @(posedge core_clk);
+  prepare_fitting(next, CONTENT_WORKLOAD);
+  commit_written(next);
+  pace_free = 1;
+  frame_start();
+  last_group_gap = int'(strobe_cycle - last_take_cycle[0]);
+  launch_frame(1);
+  fork
+    begin
+      repeat (16) @(posedge core_clk);
+      pace_lines(next.pic_height, 300);
+    end
+    begin
+      commit_check();
+      wait_frame();
+    end
+  join
+  expected_overrun = 1;
+  frame_status_check();
+  report_frame($sformatf("backpressure geometry committed %0d cycles after the last group", last_group_gap));
+  prepare_fitting(next, CONTENT_WORKLOAD);
+  run_prepared_frame(next, 300, 0);
+  report_frame("backpressure next frame");
+endtask
+
+task automatic overrun_commit_frames();
+  geometry_t old;
+  geometry_t next;
+  int left;
+  int count;
+
+  count = slices < 3 ? slices : 3;
+
+  for (int k = 0; k < 4; k++)
+    slow_slice_commit(count, k == 0 ? 440 : 300 - 100 * k);
+
+  // three slices, slice 0 slow, so that the frame ends by its packets while slice 0 still has groups
+  old = make_geometry(8, 0, count, 0, 2, 300, 2, 16);
+  prepare_frame(old, CONTENT_RANDOM);
+  largest_elements(old);
+  configure(old);
+  pace_free = 0;
+  line_paced = 0;
+  frame_start();
+  launch_frame(1);
+  for (int s = 1; s < count; s++)
+    allowance[s] = 1 << 30;
+  trickle = 1;
+  next = make_geometry(10, 1, count, 0, 2, 45, 1, 128);
+  fork
+    trickle_feed(20, 0);
+  join_none
+  fork
+    begin
+      repeat (16) @(posedge core_clk);
+      pace_lines(old.pic_height, 4);
+    end
+    begin
+      commit_check();
+      geometry_write(next);
+      wait (expect_list.size() == 0);
+      old_frame_status();
+    end
+  join
+  frame_finished = 1;
+  left = send_queue[0].size();
+  if (left == 0)
+    fail("bench: slice 0 sent its last group before the packets left");
+
+  // commit and the next frame while slice 0 still offers the old one
+  commit_written(next);
+  prepare_fitting(next, CONTENT_CHROMA1);
+  frame_start();
+  left = send_queue[0].size();
+  taken_in_frame[0] = -left;
+  for (int s = 1; s < count; s++)
+    allowance[s] = 1 << 30;
+  launch_frame(1);
+  $display("backpressure: frame %0d starts with %0d groups of frame %0d left on slice 0", frame_number, left,
+           frame_number - 1);
+  fork
+    begin
+      repeat (16) @(posedge core_clk);
+      pace_lines(next.pic_height, 100);
+    end
+    begin
+      commit_check();
+      wait_frame(5000);
+    end
+  join
+  trickle = 0;
+
+  // the old frame's overrun stays set until it is cleared
+  expected_overrun = 1;
+  frame_status_check();
+  report_frame("backpressure geometry committed while slice 0 sends the old frame");
+  prepare_fitting(next, CONTENT_CHROMA1);
+  run_prepared_frame(next, 100, 0);
+  report_frame("backpressure next frame");
 endtask
