@@ -10,7 +10,8 @@ lanes as the PHY does. A run ends with ``BENCH PASS``, or stops at the first
 ``BENCH FAIL`` with the reason and the simulation time.
 
 The bench runs on Verilator through ``signoff``, once for each of the twelve
-runs listed in ``design.json``:
+runs listed in ``design.json``. Sign-off accepts no more than twelve, so
+later checks are added to the run whose subject they share:
 
 .. code-block:: sh
 
@@ -228,7 +229,10 @@ answers finding 1.6.
      - One substream at 36 bits for ``D + 5`` groups and the others at
        1 bit, at 8, 10 and 12 bits per component, in substreams 0 to 3, with
        ``enc_valid`` always high. Storage must neither overflow nor stall the
-       slice.
+       slice. Every slice offers its first group in cycle c+2 of a frame
+       start in cycle c and must have it taken there (encoder link), after
+       the first commit from reset and from a core reset, with no commit and
+       with a commit of the same or a new geometry.
      - 1.4
    * - ``release``
      - Back-to-back groups with 1-bit chroma over 600-pixel slices at 8, 10
@@ -241,13 +245,24 @@ answers finding 1.6.
        bits per component, two line strobes before the first complete chunk,
        an all-zero word right after a substream's last word while the next
        slice row arrives, slices of 2 and 3 lines with one or two groups a
-       line, and 13-line slices in a 26-line frame.
+       line, 13-line slices in a 26-line frame, and slices of one group
+       (3 x 1 pixels, 1,023 sixteenths of a bit per pixel) after frames of
+       30 x 2 slices, every slice offering from c+2. Each slice's words must
+       stand in its own chunk (chunks).
      - 1.3, 2.2, 2.3, 2.4
    * - ``backpressure``
      - 30% idle cycles with line strobes every 50 cycles, heavy content at
        12 bits per component, full-width lines with strobes every 100
        cycles, and a frame whose first slice row overruns its chunks followed
        by one that fits. ``enc_ready`` must hold back at least one group.
+       Then overruns followed by a commit at the next frame start: one slice
+       of 300 x 2 pixels at 10 bits per component, native 4:2:2, with
+       36-bit elements and one group every 41 cycles, committed to 255 x 3
+       slices at 12 bits 60 to 500 cycles after its last group, and three
+       slices whose slice 0 (20% of cycles) still offers the overrun frame
+       when the next one starts. The old groups must be dropped under the
+       old geometry, ``overrun`` must be set, and the new frame's bursts must
+       equal the model (chunks, commit).
      - 1.4
    * - ``apb``
      - Reset values, errors on unmapped addresses and read-only registers,
@@ -265,7 +280,12 @@ answers finding 1.6.
        core reset in traffic with the next frame's first group offered in the
        first cycle after release, a core reset while idle with a commit
        pending, and an interrupt clear in each of the first 10 ``apb_clk``
-       cycles after a core reset.
+       cycles after a core reset. An ``IRQ_ENABLE`` write in each of the
+       first 8 ``apb_clk`` cycles of a core reset, one whose setup is 0 to
+       60 ns ahead of the reset, and writes of ``4'hF`` then ``4'h7`` in
+       each of the first 8 cycles after one: ``IRQ_ENABLE`` must read the
+       value written and ``irq`` must follow it on ``commit_done`` or
+       ``overrun`` (interrupts).
      - 1.1, 2.5, 2.6
    * - ``resets_min``
      - All three resets together and each alone at their minimum lengths,
