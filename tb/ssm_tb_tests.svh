@@ -87,8 +87,9 @@ task automatic test_fill();
   for (int k = 0; k < 4; k++) begin
     fill_substream = substream[k];
     run_frame(make_geometry(depth[k], chroma[k], slices, 0, 2, 375, 2, 0), CONTENT_FILL, 4, 0);
-    report_frame($sformatf("fill substream %0d", fill_substream));
+    first_group_check($sformatf("fill substream %0d", fill_substream));
   end
+  first_group_frames();
 endtask
 
 task automatic test_release();
@@ -154,6 +155,7 @@ task automatic test_slice_end();
   report_frame("slice_end one group a line");
   run_frame(make_geometry(10, 1, slices, 3, 26, 6, 13, 0), CONTENT_WORKLOAD, 200, 1);
   report_frame("slice_end thirteen lines a slice");
+  single_group_frames();
 endtask
 
 task automatic test_backpressure();
@@ -181,6 +183,7 @@ task automatic test_backpressure();
   if (stall_cycles == 0)
     fail("bench: enc_ready never held a group back");
   $display("backpressure: %0d cycles with a group held back", stall_cycles);
+  overrun_commit_frames();
 endtask
 
 // interrupt clear against an event in a swept core cycle
@@ -768,6 +771,7 @@ task automatic test_resets_alone();
   core_reset_drain();
   run_frame(g, CONTENT_WORKLOAD, 600, 1);
   report_frame("resets_alone interrupt clear swept after a core reset");
+  enable_reset_sweeps();
 endtask
 
 task automatic test_resets_min();
@@ -1121,4 +1125,445 @@ task automatic test_vectors();
   $fclose(fd);
   if (files == 0)
     fail("tests/cases/vectors.lst names no file");
+endtask
+
+// frame start and each slice's first offer and first group after it
+longint core_cycle = 0;
+longint strobe_cycle = -1;
+longint offer_cycle [MAX_SLICES] = '{default: -1};
+longint take_cycle [MAX_SLICES] = '{default: -1};
+longint last_take_cycle [MAX_SLICES] = '{default: -1};
+
+always @(posedge core_clk) begin
+  core_cycle++;
+  if (disp_frame_start) begin
+    strobe_cycle = core_cycle;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      offer_cycle[s] = -1;
+      take_cycle[s] = -1;
+    end
+  end
+  for (int s = 0; s < MAX_SLICES; s++) begin
+    if (enc_valid[s] && offer_cycle[s] < 0)
+      offer_cycle[s] = core_cycle;
+    if (enc_valid[s] && enc_ready[s] && take_cycle[s] < 0)
+      take_cycle[s] = core_cycle;
+    if (enc_valid[s] && enc_ready[s])
+      last_take_cycle[s] = core_cycle;
+  end
+end
+
+task automatic first_group_check(string run);
+  report_frame(run);
+  for (int s = 0; s < geometry.slice_count; s++) begin
+    if (offer_cycle[s] != strobe_cycle + 2)
+      fail($sformatf("bench: slice %0d first offered %0d cycles after the frame start", s, offer_cycle[s] - strobe_cycle));
+    if (take_cycle[s] != strobe_cycle + 2)
+      fail($sformatf("%s: slice %0d took its first group in cycle c+%0d of frame %0d, expected c+2 (frame start in cycle c)",
+                     run, s, take_cycle[s] - strobe_cycle, frame_number));
+  end
+endtask
+
+// a core reset asserted on a core_clk edge races the bench's reset watchers, so it starts between edges
+task automatic core_reset_between_edges(int cycles);
+  @(posedge core_clk);
+  #(DRIVE);
+  core_reset(cycles);
+endtask
+
+task automatic first_group_frames();
+  geometry_t g;
+  geometry_t other;
+
+  g = make_geometry(8, 0, slices, 0, 2, 30, 2, 0);
+  prepare_frame(g, CONTENT_WORKLOAD);
+  g = fit_bpp(g, 32);
+  other = make_geometry(10, 2, slices, 1, 2, 21, 1, 0);
+  prepare_frame(other, CONTENT_WORKLOAD);
+  other = fit_bpp(other, 32);
+
+  core_reset_between_edges(64 + $urandom_range(16));
+  core_reset_drain();
+  run_frame(g, CONTENT_WORKLOAD, 200, 0);
+  first_group_check("fill first commit after a core reset");
+  run_frame(g, CONTENT_WORKLOAD, 200, 0);
+  first_group_check("fill frame without a commit");
+  run_frame(g, CONTENT_WORKLOAD, 200, 0, 8, 0, 1);
+  first_group_check("fill same geometry committed again");
+  run_frame(other, CONTENT_WORKLOAD, 200, 0);
+  first_group_check("fill new geometry");
+endtask
+
+// irq against the status bits set now and the enables the core should hold
+task automatic irq_follows(logic [3:0] enable, string when);
+  logic [31:0] data;
+  status_settle();
+  reg_read(ADDR_IRQ_STATUS, data);
+  repeat (5) @(posedge core_clk);
+  if (irq != ((data[3:0] & enable) != 0))
+    fail($sformatf("%s: irq %b with IRQ_STATUS %h and IRQ_ENABLE %h", when, irq, data, enable));
+endtask
+
+task automatic enable_read_check(logic [3:0] written, string when);
+  logic [31:0] data;
+  reg_read(ADDR_IRQ_ENABLE, data);
+  if (data != 32'(written))
+    fail($sformatf("IRQ_ENABLE reads %h after %h was written %s", data, written, when));
+endtask
+
+// commit_done alone set, judged against the enables
+task automatic commit_irq_check(geometry_t g, logic [3:0] enable, string when);
+  configure(g);
+  frame_start();
+  irq_follows(enable, when);
+  reg_write(ADDR_IRQ_STATUS, 32'h2);
+endtask
+
+// overrun alone set, judged against the enables
+task automatic overrun_irq_check(geometry_t g, logic [3:0] enable, string when);
+  logic [31:0] data;
+
+  heavy_row = 0;
+  prepare_frame(g, CONTENT_WORKLOAD);
+  heavy_row = -1;
+  configure(g);
+  pace_free = 1;
+  line_paced = 0;
+  frame_start();
+  launch_frame();
+  if (!expected_overrun)
+    fail("bench: overrun content fits its chunks");
+  fork
+    pace_lines(g.pic_height, 200);
+    begin
+      commit_check();
+      wait_frame();
+    end
+  join
+  status_settle();
+  reg_read(ADDR_IRQ_STATUS, data);
+  if (data[3:0] != 4'b1001)
+    fail($sformatf("%s: IRQ_STATUS %h after an overrun frame", when, data));
+  reg_write(ADDR_IRQ_STATUS, 32'h1);
+  irq_follows(enable, when);
+  reg_write(ADDR_IRQ_STATUS, 32'h8);
+endtask
+
+task automatic enable_reset_sweeps();
+  geometry_t g;
+  geometry_t heavy;
+  logic [3:0] previous;
+  logic [3:0] written;
+
+  g = make_geometry(8, 0, slices, 0, 2, 6, 1, 0);
+  prepare_frame(g, CONTENT_WORKLOAD);
+  g = fit_bpp(g, 16);
+  heavy = make_geometry(8, 0, slices, 0, 2, 60, 2, 170);
+
+  // write two apb_clk cycles into a core reset
+  enable_write(4'h0);
+  fork
+    core_reset_between_edges(64);
+    begin
+      wait (!core_rst_n);
+      repeat (2) @(posedge apb_clk);
+      reg_write(ADDR_IRQ_ENABLE, 32'h2);
+    end
+  join
+  apb_enable = 4'h2;
+  core_enable = 4'h2;
+  repeat (20) @(posedge apb_clk);
+  enable_read_check(4'h2, "two apb_clk cycles into a core reset");
+  core_reset_drain();
+  commit_irq_check(g, 4'h2, "enable 2 written two apb_clk cycles into a core reset");
+  run_frame(g, CONTENT_WORKLOAD, 200, 0);
+  report_frame("resets_alone write in a core reset");
+
+  // the same in each apb_clk cycle of the reset
+  for (int offset = 0; offset < 8; offset++) begin
+    previous = offset % 2 ? 4'h2 : 4'h0;
+    written = previous ^ 4'h2;
+    enable_write(previous);
+    fork
+      core_reset_between_edges(64);
+      begin
+        wait (!core_rst_n);
+        repeat (offset) @(posedge apb_clk);
+        reg_write(ADDR_IRQ_ENABLE, written);
+      end
+    join
+    apb_enable = written;
+    core_enable = written;
+    repeat (20) @(posedge apb_clk);
+    enable_read_check(written, $sformatf("%0d apb_clk cycles into a core reset", offset));
+    core_reset_drain();
+    commit_irq_check(g, written, $sformatf("enable %h written %0d apb_clk cycles into a core reset", written, offset));
+  end
+  $display("resets_alone: enable written in each apb_clk cycle of a core reset");
+
+  // write in flight when the reset is asserted, its setup 0 to 60 ns before
+  for (int offset = 0; offset <= 60; offset += 5) begin
+    previous = offset % 10 ? 4'h2 : 4'h0;
+    written = previous ^ 4'h2;
+    enable_write(previous);
+    @(posedge apb_clk);
+    fork
+      reg_write(ADDR_IRQ_ENABLE, written);
+      begin
+        #(DRIVE + offset);
+        core_reset_between_edges(64);
+      end
+    join
+    apb_enable = written;
+    core_enable = written;
+    repeat (20) @(posedge apb_clk);
+    enable_read_check(written, $sformatf("with its setup about %0d ns before a core reset", offset));
+    core_reset_drain();
+    commit_irq_check(g, written, $sformatf("enable %h written with its setup about %0d ns before a core reset", written, offset));
+  end
+  $display("resets_alone: enable write in flight at a core reset");
+
+  // two writes from the first apb_clk cycles after the release
+  for (int offset = 0; offset < 8; offset++) begin
+    enable_write(4'h0);
+    core_reset_between_edges(64);
+    repeat (offset) @(posedge apb_clk);
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    reg_write(ADDR_IRQ_ENABLE, 32'h7);
+    apb_enable = 4'h7;
+    core_enable = 4'h7;
+    enable_read_check(4'h7, $sformatf("after F, %0d apb_clk cycles after a core reset", offset));
+    core_reset_drain();
+    overrun_irq_check(heavy, 4'h7, $sformatf("enables F then 7 written %0d apb_clk cycles after a core reset", offset));
+  end
+  $display("resets_alone: enables written after a core reset");
+  run_frame(g, CONTENT_WORKLOAD, 200, 0);
+  report_frame("resets_alone after the sweeps");
+endtask
+
+task automatic single_group_frames();
+  geometry_t wide;
+  geometry_t single;
+  int count;
+
+  count = slices < 3 ? slices : 3;
+  wide = make_geometry(8, 0, count, 0, 2, 30, 2, 128);
+  single = make_geometry(8, 0, count, 0, 3, 3, 1, 1023);
+
+  run_frame(wide, CONTENT_WORKLOAD, 200, 0);
+  report_frame("slice_end 30-pixel slices");
+  run_frame(single, CONTENT_RANDOM, 100, 0);
+  report_frame("slice_end one group a slice after another geometry");
+  run_frame(single, CONTENT_WORKLOAD, 100, 0);
+  report_frame("slice_end one group a slice again");
+  run_frame(wide, CONTENT_RANDOM, 200, 0);
+  report_frame("slice_end 30-pixel slices again");
+  run_frame(single, CONTENT_HEAVY, 100, 0);
+  report_frame("slice_end one group a slice, heavy");
+endtask
+
+// largest legal element in every active substream
+function automatic void largest_elements(geometry_t g);
+  for (int s = 0; s < g.slice_count; s++)
+    foreach (frame_groups[s][i])
+      for (int j = 0; j < 4; j++)
+        if (substream_active(g.chroma, j))
+          frame_groups[s][i].size[j] = 6'(size_limit(g, j));
+endfunction
+
+// content that fits its chunks, so that any overrun flagged belongs to the frame before
+function automatic void prepare_fitting(geometry_t g, int content);
+  int attempt = 0;
+  do begin
+    if (++attempt > 20)
+      fail("bench: no content found that fits its chunks");
+    prepare_frame(g, content);
+    model_overrun = 0;
+    for (int s = 0; s < g.slice_count; s++)
+      for (int row = 0; row < slice_rows(g); row++)
+        if (row_mux_bytes(g, s, row) > g.slice_height * chunk_bytes(g))
+          model_overrun = 1;
+  end while (model_overrun);
+endfunction
+
+// slice 0 offers when its allowance allows, in percent of cycles or once every interval cycles
+bit trickle = 0;
+
+task automatic trickle_feed(int percent, int interval);
+  int count = 0;
+  while (trickle) begin
+    @(posedge core_clk);
+    count++;
+    if (interval > 0 ? count % interval == 0 : $urandom_range(99) < percent)
+      allowance[0] = 1;
+  end
+endtask
+
+task automatic geometry_write(geometry_t g);
+  reg_write(ADDR_FORMAT, g.bpc | g.chroma << 4 | g.slice_count << 8 | g.vc << 12);
+  reg_write(ADDR_PIC_SIZE, g.pic_height);
+  reg_write(ADDR_SLICE_SIZE, g.slice_width | g.slice_height << 16);
+  reg_write(ADDR_BPP, g.bpp);
+  reg_expect(ADDR_DERIVED, {16'(groups_per_line(g)), 6'h0, 10'(chunk_bytes(g))});
+endtask
+
+// frame_done and overrun of a frame whose slices still send groups
+task automatic old_frame_status();
+  logic [31:0] data;
+  status_settle();
+  reg_read(ADDR_IRQ_STATUS, data);
+  if (data[3:0] != 4'b1001)
+    fail($sformatf("frame %0d: IRQ_STATUS %h once its packets have left, expected frame_done and overrun", frame_number,
+                   data));
+  reg_write(ADDR_IRQ_STATUS, 32'h1);
+endtask
+
+task automatic commit_written(geometry_t next);
+  reg_write(ADDR_CTRL, 1);
+  reg_expect(ADDR_CTRL, 1, 1);
+  pending_geometry = next;
+  commit_pending = 1;
+  repeat (3) @(posedge apb_clk);
+endtask
+
+// one slice, one group every 41 cycles, both packets long before the last group
+int last_group_gap = 0;
+
+task automatic slow_slice_commit(int count, int delay);
+  geometry_t old;
+  geometry_t next;
+
+  old = make_geometry(10, 2, 1, 0, 2, 300, 2, 16);
+  next = make_geometry(12, 1, count, 0, 3, 255, 3, 186);
+  prepare_frame(old, CONTENT_RANDOM);
+  largest_elements(old);
+  configure(old);
+  pace_free = 0;
+  line_paced = 0;
+  frame_start();
+  launch_frame(1);
+  if (!expected_overrun)
+    fail("bench: the first frame fits its chunks");
+  trickle = 1;
+  fork
+    trickle_feed(0, 41);
+  join_none
+  fork
+    begin
+      repeat (16) @(posedge core_clk);
+      pace_lines(old.pic_height, 4);
+    end
+    begin
+      commit_check();
+      geometry_write(next);
+      wait (expect_list.size() == 0);
+      if (send_queue[0].size() < groups_per_row(old) / 4)
+        fail($sformatf("bench: the packets left with only %0d groups to go", send_queue[0].size()));
+      old_frame_status();
+      wait_frame();
+    end
+  join
+  trickle = 0;
+  report_frame("backpressure one slice, 41 cycles a group");
+
+  // the commit a while after the last group
+  repeat (delay) @(posedge core_clk);
+  prepare_fitting(next, CONTENT_WORKLOAD);
+  commit_written(next);
+  pace_free = 1;
+  frame_start();
+  last_group_gap = int'(strobe_cycle - last_take_cycle[0]);
+  launch_frame(1);
+  fork
+    begin
+      repeat (16) @(posedge core_clk);
+      pace_lines(next.pic_height, 300);
+    end
+    begin
+      commit_check();
+      wait_frame();
+    end
+  join
+  expected_overrun = 1;
+  frame_status_check();
+  report_frame($sformatf("backpressure geometry committed %0d cycles after the last group", last_group_gap));
+  prepare_fitting(next, CONTENT_WORKLOAD);
+  run_prepared_frame(next, 300, 0);
+  report_frame("backpressure next frame");
+endtask
+
+task automatic overrun_commit_frames();
+  geometry_t old;
+  geometry_t next;
+  int left;
+  int count;
+
+  count = slices < 3 ? slices : 3;
+
+  for (int k = 0; k < 4; k++)
+    slow_slice_commit(count, k == 0 ? 440 : 300 - 100 * k);
+
+  // three slices, slice 0 slow, so that the frame ends by its packets while slice 0 still has groups
+  old = make_geometry(8, 0, count, 0, 2, 300, 2, 16);
+  prepare_frame(old, CONTENT_RANDOM);
+  largest_elements(old);
+  configure(old);
+  pace_free = 0;
+  line_paced = 0;
+  frame_start();
+  launch_frame(1);
+  for (int s = 1; s < count; s++)
+    allowance[s] = 1 << 30;
+  trickle = 1;
+  next = make_geometry(10, 1, count, 0, 2, 45, 1, 128);
+  fork
+    trickle_feed(20, 0);
+  join_none
+  fork
+    begin
+      repeat (16) @(posedge core_clk);
+      pace_lines(old.pic_height, 4);
+    end
+    begin
+      commit_check();
+      geometry_write(next);
+      wait (expect_list.size() == 0);
+      old_frame_status();
+    end
+  join
+  frame_finished = 1;
+  left = send_queue[0].size();
+  if (left == 0)
+    fail("bench: slice 0 sent its last group before the packets left");
+
+  // commit and the next frame while slice 0 still offers the old one
+  commit_written(next);
+  prepare_fitting(next, CONTENT_CHROMA1);
+  frame_start();
+  left = send_queue[0].size();
+  taken_in_frame[0] = -left;
+  for (int s = 1; s < count; s++)
+    allowance[s] = 1 << 30;
+  launch_frame(1);
+  $display("backpressure: frame %0d starts with %0d groups of frame %0d left on slice 0", frame_number, left,
+           frame_number - 1);
+  fork
+    begin
+      repeat (16) @(posedge core_clk);
+      pace_lines(next.pic_height, 100);
+    end
+    begin
+      commit_check();
+      wait_frame(5000);
+    end
+  join
+  trickle = 0;
+
+  // the old frame's overrun stays set until it is cleared
+  expected_overrun = 1;
+  frame_status_check();
+  report_frame("backpressure geometry committed while slice 0 sends the old frame");
+  prepare_fitting(next, CONTENT_CHROMA1);
+  run_prepared_frame(next, 100, 0);
+  report_frame("backpressure next frame");
 endtask
