@@ -442,10 +442,10 @@ Both checks repeat the twelve runs:
      - result
      - bar
    * - line coverage
-     - 99.3% (897 of 903)
+     - 99.3% (913 of 919)
      - 90%
    * - branch coverage
-     - 98.9% (441 of 446)
+     - 98.9% (454 of 459)
      - 90%
    * - mutants, whole design
      - 30 of 30 caught
@@ -480,7 +480,7 @@ catch.
        carries stale or next-slice bits
      - ``slice_end``, zero word right after the last word
 
-The survivor is ``ssm_config_sync.sv:146`` with ``!commit_ack_seen`` stuck
+The survivor is ``ssm_config_sync.sv:145`` with ``!commit_ack_seen`` stuck
 at 1. It lets the APB side raise a new commit request while it still sees
 the acknowledge of the previous one. The core drops that acknowledge within
 about 4 ns of the request falling, and the synchronizer shows it to the APB
@@ -630,8 +630,19 @@ What is not covered
   The reset behaviour from an unknown state is left to the four-state
   simulation (``make reset-x``) and to gatesim's random starts.
 - Only the stated clock periods are run. The crossings at other frequency
-  ratios, and the lane FIFO running empty in a burst when ``core_clk`` is
-  slower, are not exercised.
+  ratios, and the lane FIFO running empty in a burst below the interface
+  document's 2.75 ratio of clock periods, are not exercised by the runs of
+  ``design.json``. The ratio was found by a sweep of private copies of the
+  bench (1.50 to 4.53), which is not kept.
+- Two runs fail at seeds other than their own, each for a reason in the
+  bench rather than the design, as seen on 8022bd1 with seeds 2 to 9 of
+  eight runs. ``slice_end`` at seed 5 stops on the encoder driver's own
+  limit ("bench: no tail found for slice 1 substream 2"), as it does on the
+  frozen RTL with the lane fix alone. ``apb`` at seed 3 asserts a core reset
+  in the same time step as a ``core_clk`` edge, and the ``enc_ready`` watcher
+  samples the pin at that edge before the design has taken the asynchronous
+  reset ("enc_ready[0] high in core cycle 1 of the core reset"). The
+  design.json seeds pass.
 - Several cases depend on a sweep reaching one cycle: the interrupt event
   against its clear, a commit requested while another is taken, the resets
   swept over the commit and interrupt crossings, and the interrupt clear after
