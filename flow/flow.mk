@@ -25,9 +25,9 @@ GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(addprefix $(FLOW_DIR)/scripts/,
 PLACE_INPUTS = $(FLOW_STAMPS)/global_place
 CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/cts.mk $(addprefix $(FLOW_DIR)/scripts/,clock_tree.tcl clock_tree_repair.tcl scan_order.tcl hold_mend.tcl)
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/route.mk $(addprefix $(FLOW_DIR)/scripts/,global_route_hold.tcl eco_repairs.tcl hold_mend.tcl)
-ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl eco_repairs.tcl eco_extract.tcl hold_mend.tcl)
+ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl eco_repairs.tcl eco_extract.tcl hold_mend.tcl slew_split.tcl)
 FILL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/fill.mk
-ECO_INPUTS = $(FLOW_STAMPS)/fill $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco.tcl eco_repairs.tcl hold_mend.tcl vt_swap.tcl)
+ECO_INPUTS = $(FLOW_STAMPS)/fill $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco.tcl eco_repairs.tcl hold_mend.tcl slew_split.tcl vt_swap.tcl)
 LANE_CLOCK_INPUTS = $(FLOW_STAMPS)/eco $(addprefix $(FLOW_DIR)/scripts/,lane_clock_vt.py diag_lane_clock_swap.tcl check_clocks.tcl) \
                     $(PROJECT_ROOT)/constraints/func.sdc
 FINAL_INPUTS = $(FLOW_STAMPS)/lane_clock $(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/pdn.tcl

@@ -1,6 +1,7 @@
 source $::env(FLOW_VARIABLES)
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_repairs.tcl]
+source [file join [file dirname [info script]] slew_split.tcl]
 
 # the ECO stage: the last check and repairs on the routed and filled
 # database, in a session of its own. the route stage has already run its own
@@ -11,10 +12,6 @@ load_design $::env(ECO_INPUT) 5_1_grt.sdc
 eco_constraints
 source $::env(FASTROUTE_TCL)
 set_thread_count $::env(NUM_CORES)
-
-# parasitics extracted from the routed database in a session of its own
-# (eco_extract.tcl, run by make before this script)
-eco_parasitics $::env(ECO_SPEF)
 
 set block [ord::get_db_block]
 
@@ -96,20 +93,29 @@ foreach inst $lane_cells {
   $inst setDoNotTouch 1
 }
 utl::info FLW 962 "[llength $lane_cells] lane pin cells, $swapped set to SLVT, all dont_touch"
-# the extraction was read before the swap; the new cells' pins are those of
-# the old ones, so the parasitics stand
+# parasitics extracted from the routed database in a session of its own
+# (eco_extract.tcl, run by make before this script). they are read after the
+# swap above: the swapped cells' pins are those of the old ones, so the
+# extraction stands for them, and read before it, the resizer stopped on
+# EST-0104 (inconsistent parasitics state) in r28's ECO stage, the first to
+# find a miss to repair
+eco_parasitics $::env(ECO_SPEF)
 global_route -start_incremental
 # repairs only where the extraction shows a miss: the setup repair's trial
 # moves that it takes back leave their nets without wires, which a session
 # that read the routed database cannot route again on the existing wires
 if {[eco_misses]} {
   set changed [eco_repair 10 8]
+  set changed [concat $changed [split_slew_nets]]
 } else {
   set changed {}
   utl::info FLW 954 "no setup, hold or slew miss on the extraction: nothing to repair"
 }
 
 if {[llength $changed] > 0} {
+  # the database is filled: the new cells need the fillers' room, and
+  # filler_placement below fills again
+  remove_fillers
   eco_legalize $changed
   # reroute the touched nets
   foreach inst $changed {

@@ -11,6 +11,7 @@
 # a round changes no cell, or after ROUTE_ECO_ROUNDS rounds (three: the
 # last one mostly checks what the round before it routed).
 source [file join [file dirname [info script]] eco_repairs.tcl]
+source [file join [file dirname [info script]] slew_split.tcl]
 
 set rounds [expr {[info exists ::env(ROUTE_ECO_ROUNDS)] ? $::env(ROUTE_ECO_ROUNDS) : 3}]
 set setup_margin [expr {[info exists ::env(ROUTE_ECO_SETUP_MARGIN)] ? $::env(ROUTE_ECO_SETUP_MARGIN) : 10}]
@@ -64,6 +65,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   global_route -start_incremental
   set changed [eco_repair $setup_margin $hold_margin]
+  # far loads of nets whose wires, not their drivers, miss the slew limit,
+  # which the resizer lists and leaves (slew_split.tcl)
+  set changed [concat $changed [split_slew_nets]]
   # the setup repair's trial moves that it takes back leave their nets
   # without wires (seen on a small design: 138 nets unrouted after a round
   # that changed no cell), so a round routes whenever a net lost its wires
