@@ -3,7 +3,7 @@ set corner $::env(POWER_CORNER)
 set min_annotated_pct $::env(POWER_MIN_ANNOTATED_PCT)
 
 # inputs
-foreach name {POWER_DB POWER_SDC POWER_WORKLOAD_SAIF POWER_IDLE_SAIF} {
+foreach name {POWER_DB POWER_SDC POWER_SPEF POWER_WORKLOAD_SAIF POWER_IDLE_SAIF} {
   if {![file exists $::env($name)]} {
     puts "missing input $name: $::env($name)"
     puts "IDLE POWER FAIL"
@@ -59,13 +59,9 @@ if {[llength $unmodelled]} {
 }
 
 # parasitics
-if {[file exists $::env(POWER_SPEF)]} {
-  read_spef $::env(POWER_SPEF)
-} else {
-  puts "note: no SPEF at $::env(POWER_SPEF), wire parasitics are estimated from placement"
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
-}
+# the routed layout's extraction; without it the check fails above, since
+# wires estimated from placement would not be the final layout's
+read_spef $::env(POWER_SPEF)
 
 # every pin of the design, for the annotated share
 sta::redirect_string_begin

@@ -56,8 +56,7 @@ if {[llength $unmodelled]} {
   puts "[llength $unmodelled] standard cells have no power model, first [lindex $unmodelled 0]"
   exit 1
 }
-# the SPEF is required here. the idle power check estimates the wires when it
-# finds none, and its log would then not be of the routed layout.
+# the SPEF is required here, as in the idle power check.
 read_spef $::env(POWER_SPEF)
 
 sta::redirect_string_begin

@@ -1,7 +1,7 @@
 # standard-cell power of a stage's database by group of cells, for judging a
 # change at the tree stage or global route (make stage-power). read as the
-# idle power check reads a database without SPEF: the TT libraries of every
-# threshold voltage, the stage's constraints, wires estimated from placement
+# idle power check reads the final layout at TT, but without SPEF: the TT
+# libraries of every threshold voltage, the stage's constraints, wires estimated from placement
 # and the bench activities given. groups go by instance name and cell: tree
 # buffers (clkbuf*), latency pads (latency_pad*), dummy loads (clkload*),
 # clock gates (ICG), hold cells (hold*), registers, and other cells. power is
