@@ -37,6 +37,11 @@ include $(PROJECT_DIR)/flow/synth.mk
 export PRE_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/floorplan.tcl
 export FLOORPLAN_UTILIZATION  = 53
 export FLOORPLAN_ASPECT_RATIO = 1.5
+# the die fixed at RTL freeze (d8c885f), which the locked goal bounds: the
+# utilization and aspect ratio above gave it from the frozen RTL's area and
+# now only set the report of what they would give
+export FLOORPLAN_DIE_WIDTH    = 150.336
+export FLOORPLAN_DIE_HEIGHT   = 225.720
 export NORTH_STRIP_HEIGHT     = 7
 export EAST_STRIP_WIDTH       = 8
 export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/scan_replace.tcl

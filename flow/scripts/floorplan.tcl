@@ -55,6 +55,21 @@ set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_wi
 set core_height [expr {round(($aspect * $die_width - 2 * $margin) / (2 * $row_height)) * 2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+puts "floorplan: at [format %.0f [expr {100 * $utilization}]]% and 1:$aspect the area would give a die of [format %.3f $die_width] x [format %.3f $die_height] um"
+
+# the die itself is the one fixed at RTL freeze: r29 (8022bd1, 577 more
+# cells at synthesis than the frozen RTL) took the die from the utilization
+# and came out 49 um2 over the locked goal. the core is one margin in; it
+# must hold whole sites and pairs of rows
+set die_width $::env(FLOORPLAN_DIE_WIDTH)
+set die_height $::env(FLOORPLAN_DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set sites [expr {$core_width / $site_width}]
+set row_pairs [expr {$core_height / (2 * $row_height)}]
+if {abs($sites - round($sites)) > 1e-6 || abs($row_pairs - round($row_pairs)) > 1e-6} {
+  utl::error FLW 986 "die $die_width x $die_height um: its core, $margin um in, holds [format %.4f $sites] sites and [format %.4f $row_pairs] pairs of rows"
+}
 
 # read by ORFS after this hook
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

@@ -81,7 +81,7 @@ proc split_slew_nets {} {
       }
     }
     if {$driver eq "" || [llength [$net getBTerms]] > 0} {
-      utl::warn FLW 975 "slew split: $net_name has no cell driver or has a port, left as it is"
+      utl::warn FLW 984 "slew split: $net_name has no cell driver or has a port, left as it is"
       incr skipped
       continue
     }
@@ -104,7 +104,7 @@ proc split_slew_nets {} {
       }
     }
     if {[llength $far] < 2 || [llength $far] == [llength $loads]} {
-      utl::warn FLW 976 "slew split: $net_name has [llength $far] of [llength $loads] loads in its far group, left as it is"
+      utl::warn FLW 985 "slew split: $net_name has [llength $far] of [llength $loads] loads in its far group, left as it is"
       incr skipped
       continue
     }
