@@ -544,7 +544,9 @@ manifest check against views of another layout.
      - standard-cell power of the ``idle`` run at most 15% of the
        ``workload`` run, at SS and at TT
      - the two activity files swapped (575%); a port-only annotation (0.2%
-       of pins); a corner without its libraries; a limit of 1%
+       of pins); on r29's layout, a corner without its libraries
+       (``POWER_CORNER=XX``), a limit of 1% (9.67% at TT) and a SPEF that
+       does not exist
    * - ``scan-chains``
      - every chain of the final database traced from ``scan_in`` to
        ``scan_out`` against the chain file: each flop at its position, the
@@ -590,7 +592,8 @@ leaves the register file macros out of both sums. Releases up to 1.1
 reported the TT reading only. Each reading takes the libraries of all three
 thresholds, since the threshold voltage stage gives the layout R cells, and
 fails when its corner lacks any of the 15. The check fails above 15% at
-either corner, when
+either corner, when the layout's SPEF is missing (until b03cd23 it then
+estimated the wires from placement and printed only a note), when
 either file annotates fewer than 95% of the pins, when the report lacks a
 figure, or when a standard cell other than fill, decap and tap cells has no
 power model, which would count as zero: the reading as it was before

@@ -17,62 +17,64 @@ release 1.1 run: three slice bands, slice 0 at the north, each with its
 four balance FIFOs as two facing pairs and its chunk buffer at the east
 end, the encoder pins on the west edge and the PHY lanes on the east edge.
 
-**Status: SIGNOFF PASS on run r26; release 1.1 (power and area recovery)
-is commit 327aeac.** The RTL is frozen
-at commit d8c885f (see RTL freeze below). Run r26 is one uninterrupted
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of
-238d835 with an empty build folder (2026-12-27, 3 h 25 min 23 s on 8
-threads of a machine with 15 cores and 47 GB, which other jobs shared for
-parts of the run): it ended `SIGNOFF PASS whanganui_ssm: 29 passed`, its
-`rebuilt` check included (the views that it built equal those kept in
-`views/` from r25, the candidate run of the same flow), every own check
-passed, the manifest check included, and make exited with status 0. Every
-layout figure in the tables below, the release excerpts, the picture, the
-east-edge pin table of the integration notes and the hand-off views come
-from r26 (runs/r26_release_run.rst). Each release is named by its commit in
-the release notes, with its run, verdict and figures; release 1.0 is
-e0ed06a and release 1.0.1 e35014b. From 238d835 to the commit of release
-1.1 only records and documents changed, none of them an input of a flow
-stage or of sign-off. Nothing is signed off beyond what `signoff run`
-judged; the open items are listed below, among them lane 0's window margin,
-the one aim of release 1.1 that it misses.
+**Status: the last signed-off layout is run r26 (release 1.1, commit
+327aeac, frozen RTL d8c885f): `SIGNOFF PASS whanganui_ssm: 29 passed`.
+The RTL has changed since (8022bd1, see RTL freeze below), and its layout
+is not signed off yet.** Run r28, a clean `make signoff` of 8022bd1,
+stopped in the ECO stage on 22 slew misses of one net (runs/r28_make_signoff.rst).
+Run r29 continued r28's build from the global route with the slew split
+(0c15071) and reached sign-off: `SIGNOFF FAIL whanganui_ssm (not signed
+off): 27 passed; failed: rebuilt, goals` (runs/r29_route_continuation.rst).
+`goals` failed on the die, 33,983 um2 against the locked 33,934 um2,
+since the floorplan solved the die from the changed RTL's area; the
+floorplan now takes the outline fixed at RTL freeze (28bfe9d). `rebuilt`
+failed because `views/` still holds release 1.1's views, which a changed
+layout cannot reproduce. Of the own checks, the idle to full-load power
+ratio at SS, the corner of the targets, fails: 18.71% against 15% (9.67% at
+TT); every other own check passed on r29 but the manifest check, which
+fails with `rebuilt`. Run r30, a clean `make signoff` of 28bfe9d, is the
+next layout of the changed RTL. Layout figures marked r29 below come from
+r29's layout of 8022bd1; those marked r26 from release 1.1's layout of the
+frozen RTL. The views in `views/`, the release excerpts, the picture and
+the east-edge pin table of the integration notes are still r26's. Each
+release is named by its commit in the release notes, with its run,
+verdict and figures; release 1.0 is e0ed06a and release 1.0.1 e35014b.
+Nothing is signed off beyond what `signoff run` judged; the open items are
+listed below.
 
 **After release 1.1** the flow's tree stage also moves each lane's output
 flops onto the leaf of the lane's forwarded clock gate, as the
-specification places them (lane 0's window margin, the open item below;
-runs/r27_lane_leaf_trial.rst). That change is judged at global route only
-and has had no full run, so the views kept in `views/` are still release
-1.1's; a `make signoff` of this commit is expected to fail sign-off's
-`rebuilt` check, since the change alters the layout that the views are
-built from. A release with it needs a candidate run for new views and then
-a release run.
+specification places them (runs/r27_lane_leaf_trial.rst), the route stage
+splits the far loads of nets whose wires miss the slew limit
+(`flow/scripts/slew_split.tcl`), and the floorplan takes the fixed outline.
+r29 is the first full layout with the first two; the third awaits r30.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS | 1.176 ns | frozen RTL, final layout: +20.0 ps worst register setup at SS (a slice input stage register to a packer register), met; the worst setup of all is +11.8 ps at lane 1's HS request pin (release 1.0.1: +27.1 and +3.0 ps) | r26, 238d835 |
-| hold at SS and FF | no negative slack | frozen RTL, final layout: +8.4 ps at SS (lane 1's `data[15]` pin; registers +21.0 ps), +7.0 ps at FF (sign-off, `func`; `shift` +20.95 and +7.02 ps in the hand-off constraints' check), met; release 1.0.1: +12.4 ps at SS (a lane pin; registers +13.5 ps), +0.26 ps at FF | r26, 238d835 |
+| `core_clk` setup at SS | 1.176 ns | 8022bd1, final layout: +20.1 ps worst register setup at SS (a chunk writer count to its chunk buffer's write data), +15.4 ps at lane 1's `data[0]` pin (sign-off), met. Frozen RTL (release 1.1): +20.0 and +11.8 ps | r29, 0c15071; r26, 238d835 |
+| hold at SS and FF | no negative slack | 8022bd1, final layout: +13.7 ps at SS (lane 1's `data[15]` pin; registers +28.5 ps), +8.7 ps at FF (sign-off, `func` and `shift`), met. Frozen RTL (release 1.1): +8.4 ps at SS (registers +21.0 ps), +7.0 ps at FF; release 1.0.1: +0.26 ps at FF | r29, 0c15071; r26, 238d835 |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
-| `core_clk` insertion | at most 350 ps | frozen RTL, final layout: 322.3 ps at SS (mean 288.6), 217.2 ps at FF, register file pins 269.0 to 306.2 ps at SS, met; the tree stage's estimate was 352.2 ps. r14: 347.2 ps | r26, 238d835; r14, 6b995aa |
-| `core_clk` skew | at most 80 ps | frozen RTL, final layout: 74.5 ps at SS, 73.1 ps at FF, met; r14: 82.1 ps at SS | r26, 238d835; r14, 6b995aa |
-| `lane_clk` insertion | at most 350 ps | frozen RTL, final layout: 178.0 ps at SS, 108.7 ps at FF | r26, 238d835 |
-| lane outputs against their forwarded clock | +/-40 ps at SS and FF | frozen RTL, final layout: -21.6 to +27.2 ps at SS, -11.0 to +24.1 ps at FF, all four lanes, met; the least margin 12.8 ps at SS (lane 1; release 1.0.1: 4.0 ps on lane 1), lane 0 15.0 ps (release 1.0: 16.2 ps, see the open items); sign-off's output setup +11.8 ps and output hold +8.4 ps at SS. r19: up to +50.9 ps at SS | r26, 238d835; r19 |
-| four forwarded clocks | within 150 ps | frozen RTL, final layout: 17.2 ps at SS, 14.8 ps at FF | r26, 238d835 |
-| routing | no overflow, no violation | frozen RTL: global route 0 overflow; detailed route and the repair round's route 0 violations, 633,282 um, 1,122,755 vias | r26, 238d835 |
-| lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, d8c885f |
-| groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 | bench, d8c885f |
-| testbench on the RTL | all runs pass | 12 of 12 pass | bench, d8c885f |
+| `core_clk` insertion | at most 350 ps | 8022bd1, final layout: 323.9 ps at SS (mean 289.5), 212.1 ps at FF, register file pins 260.6 to 300.4 ps at SS, met; the tree stage's estimate was 361.0 ps. Frozen RTL: 322.3 ps at SS (r26); r14: 347.2 ps | r29, 0c15071; r26, 238d835; r14, 6b995aa |
+| `core_clk` skew | at most 80 ps | 8022bd1, final layout: 69.7 ps at SS, 65.6 ps at FF, met. Frozen RTL: 74.5 and 73.1 ps (r26); r14: 82.1 ps at SS | r29, 0c15071; r26, 238d835; r14, 6b995aa |
+| `lane_clk` insertion | at most 350 ps | 8022bd1, final layout: 183.4 ps at SS, 112.0 ps at FF. Frozen RTL: 178.0 and 108.7 ps | r29, 0c15071; r26, 238d835 |
+| lane outputs against their forwarded clock | +/-40 ps at SS and FF | 8022bd1, final layout: -16.3 to +23.6 ps at SS, -7.2 to +16.4 ps at FF, all four lanes, met; window margins 19.4 / 16.4 / 19.2 / 20.8 ps at SS and 25.4 / 23.6 / 25.8 / 27.0 ps at FF on lanes 0 to 3, each at or above release 1.0's; sign-off's output setup +15.4 ps and output hold +13.7 ps at SS. Frozen RTL (release 1.1): -21.6 to +27.2 ps at SS, lane 0 15.0 ps of margin. r19: up to +50.9 ps at SS | r29, 0c15071; r26, 238d835; r19 |
+| four forwarded clocks | within 150 ps | 8022bd1, final layout: 9.7 ps at SS, 8.3 ps at FF. Frozen RTL: 17.2 and 14.8 ps | r29, 0c15071; r26, 238d835 |
+| routing | no overflow, no violation | 8022bd1: global route 0 overflow; detailed route and the repair round's route 0 violations, 644,770 um, 1,129,420 vias (sign-off). Frozen RTL: 633,282 um | r29, 0c15071; r26, 238d835 |
+| lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, 8022bd1 |
+| groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 (the frozen RTL refused two cycles after the first commit from reset, 0.9992 on the sustained frame in simulation; see RTL freeze) | bench, 8022bd1 |
+| testbench on the RTL | all runs pass | 17 of 17 items pass (12 runs, the locked forwarded clock check included); at other seeds two runs fail for reasons in the bench (verification plan, "What is not covered") | bench, 8022bd1 |
 | RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches (in CI) | coverage, ee0060d |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, ee0060d |
-| planned size | about 50,000 instances, 100,000 cells ceiling | 96,937 cells at synthesis of the frozen RTL; 103,884 on the final layout (release 1.0: 109,838; r14: 120,595) | d8c885f; r26, 238d835 |
-| outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; the final die equals it (`make check-outline`, runs/release_outline.rst) and sign-off's goals pass | d8c885f; r26, 238d835 |
-| SLVT share | at most 28% of cells | 1.24% of 103,884 cells on the final layout (`make check-slvt`; release 1.0.1: 5.64%) | r26, 238d835 |
+| planned size | about 50,000 instances, 100,000 cells ceiling | 97,514 cells at synthesis of 8022bd1 (frozen RTL 96,937); 104,498 on r29's final layout (release 1.1: 103,884; release 1.0: 109,838; r14: 120,595) | 8022bd1; r29, 0c15071; r26, 238d835 |
+| outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; r26's final die equals it (`make check-outline`, runs/release_outline.rst). **r29 missed it**: 150.552 x 225.720 um, 33,983 um2, sign-off's `goals` failed, since the floorplan solved the die from the changed RTL's area; 28bfe9d takes the fixed outline (53.11% utilization on it), not yet routed | d8c885f; r26, 238d835; r29, 0c15071 |
+| SLVT share | at most 28% of cells | 1.29% of 104,498 cells on the final layout (`make check-slvt`); release 1.1: 1.24%, release 1.0.1: 5.64% | r29, 0c15071; r26, 238d835 |
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
-| scan shift through every chain | every chain shifts | all ten chains (17,757 flops) shift on the final netlist, and match the chain file (`make scan-chains`) | r26, 238d835 |
-| static IR drop | 3% per rail | 0.95% (6.65 mV) on VSS, 0.91% on VDD, fed at the M9 straps | r26, 238d835 |
-| idle to full-load standard-cell power | at most 15% | 9.31% at TT (workload 6.7447 mW, idle 0.6282 mW; runs/release_idle_power.rst); release 1.0: 14.61% (8.8612 and 1.2942 mW), and 14.59% from the sum of the cells with the breakdown script (runs/r21_power_breakdown.rst) | r26, 238d835; r21, 6cb450c |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, from one uninterrupted `make signoff` of a clean checkout, its `rebuilt` check (8 of 8 views) included; `record` wrote `runs/signoff.csv` (byte-equal to r25's). r23: 28 passed and 30 on its build with the release configuration; r19: FAIL on the lane pins | r26, 238d835 |
+| scan shift through every chain | every chain shifts | all ten chains shift on the final netlist, and match the chain file (`make scan-chains`, `make scan-shift`) | r29, 0c15071; r26, 238d835 |
+| static IR drop | 3% per rail | 0.96% (6.70 mV) on VSS, 0.91% on VDD, fed at the M9 straps (release 1.1: 0.95%) | r29, 0c15071; r26, 238d835 |
+| idle to full-load standard-cell power | at most 15%, at SS (the targets' corner) | **missed: 18.71% at SS** (workload 5.9637 mW, idle 1.1156 mW, of which 0.6318 mW leakage; `make idle-power`, build/power/idle_power_ss.log); 9.67% at TT (6.7972 and 0.6572 mW). Releases up to 1.1 were measured at TT only: release 1.1 9.31%, release 1.0 14.61% at TT; none was measured at SS | r29, 0c15071; r26, 238d835; r21, 6cb450c |
+| sign-off | SIGNOFF PASS | changed RTL (8022bd1): **not signed off**; r29 `SIGNOFF FAIL`, 27 passed, `goals` (the die) and `rebuilt` (views of release 1.1) failed. Frozen RTL: SIGNOFF PASS, 29 checks passed, from one uninterrupted `make signoff` of a clean checkout, its `rebuilt` check (8 of 8 views) included; `runs/signoff.csv` is r26's. r19: FAIL on the lane pins | r29, 0c15071; r26, 238d835 |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
@@ -121,7 +123,7 @@ KLayout, and Python 3. The Murphi models need rumur (Debian package `rumur`).
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` (whose `rebuilt` check compares the views kept in `views/` with those just built), then the own checks below and the views' manifest (outside CI); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run |
 | `make own-checks` | the own checks of `make signoff` (clocks, idle power, scan chains, scan shift, four-state reset, manifest, SLVT share) side by side on the final layout, each into `build/own_checks/CHECK.log`; fails if any fails or leaves no status |
 | `make check-clocks` | `core_clk` insertion and skew, `lane_clk` insertion, lane windows and forwarded-clock spread at SS and FF; `CLOCK_LANE_OUTPUTS=1` also lists each lane output's distances from its forwarded clock and the clock path credit that it gets |
-| `make idle-power` | idle-to-full-load standard-cell power ratio on the final netlist |
+| `make idle-power` | idle-to-full-load standard-cell power ratio on the final layout at SS (the check, `build/power/idle_power_ss.log`) and at TT (`build/power/idle_power.log`, the reading of releases up to 1.1 and of the breakdown), each held to 15%; fails on a missing SPEF, library set or activity file |
 | `make power-breakdown` | standard-cell power at TT by class, threshold voltage and unit, and the registers that idle still clocks, on the same reading as `make idle-power`, whose totals it must reproduce (`POWER_BREAKDOWN_EXCERPT`, `POWER_BREAKDOWN_RUN` write the excerpt) |
 | `make stage-power` | standard-cell power estimate of a stage's database (`STAGE_POWER_STAGE`, `4_cts` by default) by group of cells, with the bench activities of a finished build (`STAGE_POWER_SAIFS`); a gauge for judging a change at the tree stage or global route, not the check |
 | `make vt-swap` | the threshold voltage stage alone on a routed database of the results folder (`VT_INPUT`): its extraction, the swap by setup at SS, the check at FF, which writes `5_5_vt.odb` and `vt_swaps.txt` |
@@ -153,12 +155,12 @@ matches nothing.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/lib/` holds the SRAM, clock gate, delay cell and synchronizer wrappers |
-| `tb/` | the self-checking testbench and the SRAM simulation models |
+| `tb/` | the self-checking testbench, the SRAM simulation models and the list of open items (`tb/pending`, locked, with the project's own rows below the locked one) |
 | `model/` | the bit-exact reference model, its checks, and the Murphi models |
 | `tests/cases/` | vector files written by the reference model, replayed by the testbench |
 | `constraints/` | SDC for `func` and `shift`, and the flow's own SDC |
 | `flow/` | ORFS configuration, synthesis, scan, floorplan, pins, macros, power grid and report scripts |
-| `signoff/` | the locked limits, the sign-off configuration and the pending list |
+| `signoff/` | the locked limits and the sign-off configuration |
 | `doc/` | specification, interface, design review, integration notes, verification plan, release notes |
 | `runs/` | the table of runs, their records and the layout picture |
 | `views/` | the released hand-off views that the repository keeps, and the manifest of every view of the release |
@@ -172,81 +174,80 @@ forwarded clocks leave through a buffered delay (r06), and the group register
 loads only a taken group (review of the layout changes). Any later RTL change
 needs a reason from a report, a review or a failing test.
 
+After freeze the RTL changed once, at 8022bd1, for five defects at the ports
+that simulation against the interface document found, each with a bench run
+that failed before the change: the forwarded clocks now run in the lane cycle
+before a burst (the locked lane check failed 11 of the 12 runs), an
+`IRQ_ENABLE` write during or just after a core reset is kept, a slice that
+still takes the previous frame's groups after an overrun keeps that frame's
+geometry until it has drained, and a commit loads the slices' geometry copies
+at the edge after the registered frame strobe, so that `enc_ready` is high
+from the second cycle after the strobe and the third cycle's decision uses
+the new geometry. Synthesis of 8022bd1 gives 97,514 cells (frozen RTL 96,937).
+
 At the 53% starting utilization the frozen RTL (96,937 cells, 16,174.6 um2 at
 synthesis, 13,891.6 um2 of standard cells with scan flops and 3,651.6 um2 of
 macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 150.336 x 225.720 um (33,934 um2), 52.96% utilized, 0.666 wide to tall.
+That die is the outline fixed at RTL freeze: the floorplan takes it as it is
+(`FLOORPLAN_DIE_WIDTH`, `FLOORPLAN_DIE_HEIGHT`), and 8022bd1's cells fill
+its core to 53.11%.
 
 ## Open items
 
-`signoff/pending` lists only the planned size, which sign-off does not
-judge. Nothing is waived. What remains open or thin at release 1.1:
+`tb/pending` holds the project's open rows below its locked first row:
+the planned size, which sign-off does not judge, and the idle to full-load
+power ratio at SS, an own check that fails. Nothing is waived. What remains
+open or thin:
 
-- Lane 0's window margin misses the aim of release 1.1: 15.0 ps at SS and
-  23.4 ps at FF (r26, as in r25), against release 1.0's 16.2 and 24.4 ps.
-  Two attempts are in the release's flow. The first is the flow as it
-  was. The second is a flow step (19b0239, 017917d) that gives each lane's
-  forwarded clock delay cell and pin buffer the threshold (LVT or RVT)
-  with the largest of the smallest output setup and hold slack at the
-  lane's pins over SS and FF, as the constraints count them (10 ps hold
-  and 1 ps setup uncertainty on the forwarded clocks). It lifted lane 1,
-  the thin one, from 6.2 to 12.8 ps of window margin at SS (release 1.0:
-  4.0 ps) and left lane 0 as it was, since lane 0's outputs spread over
-  41.1 ps at SS and its window is already centred as the constraints count
-  it. The third attempt (runs/r27_lane_leaf_trial.rst, a trial through the
-  tree stage and global route, in the flow since the commit after release
-  1.1, not in release 1.1's flow) found what
-  spreads them: the specification puts each lane's output flops and its
-  forwarded clock's gate on one leaf of the `lane_clk` tree, but the tree
-  builder splits every lane's 17 flops over two leaves, and a flop on the
-  other leaf shares less clock path with the forwarded clock, so the timer
-  credits it less common path pessimism (lane 0's `data[15]`, alone on
-  lane 1's leaf, 18.7 against 24.9 ps at SS, and the lane's latest output
-  at +25.0 ps against +20.7 ps for the other sixteen). With the flops moved
-  onto their gate's leaf in the tree stage's post hook, every lane's spread
-  narrows: lane 0's from 48.1 to 34.5 ps at SS and from 33.9 to 20.4 ps at
-  FF on the global route's estimate, and from 42.1 to 34.9 ps at SS and
-  from 25.6 to 21.1 ps at FF on the routed extraction before the route
-  stage's repairs. After the threshold voltage stage, the lane clock
-  step's measurement gives lane 0 20.5 ps of margin at SS and 25.9 ps at
-  FF (aim 16.2 and 24.4 ps), lanes 1 and 2 above their aims too, and lane
-  3 0.3 ps short at FF (24.7 against 25.0 ps), since the step picks by
-  sign-off's slacks and lane 3's window then sits late; the clock check
-  on the trial's final layout reads the same. Its other checks and
-  sign-off did not run, and a release with the change
-  needs a candidate run (for the views that the `rebuilt` check compares)
-  and a release run.
-- Lane windows rest on fixed cells (the pin path cells in SLVT and
-  dont_touch, a buffer beside each output flop on its scan branch) and on
-  the lane clock step; no stage of the flow repairs the lane pins, since
-  its sessions load both corners. The least margin is 12.8 ps at SS (lane
-  1), and sign-off's output setup +11.8 ps and output hold +8.4 ps at SS
-  (release 1.0.1: +3.0 and +12.4 ps).
+- The changed RTL (8022bd1) is not signed off. r29's sign-off failed
+  `goals` on the die and `rebuilt` on the views (see Status); the fixed
+  outline (28bfe9d) has not been routed yet. Until a run of it passes, the
+  views in `views/` stay release 1.1's, and a `make signoff` of this commit
+  is expected to fail `rebuilt` and the manifest check. A new release
+  needs that run, new views from it, and a second sign-off run against
+  them.
+- **Idle to full-load standard-cell power at SS: 18.71% against 15%
+  (r29), a missed target.** The targets stand at SS, and the check now
+  judges SS and TT (`make idle-power`); releases up to 1.1 reported TT
+  only (9.31% for release 1.1). At SS the idle power is 1.1156 mW, 0.6318
+  mW of it leakage, which the kit's SS libraries put at about ten times
+  TT's; the workload's 5.9637 mW is lower than at TT (6.7972 mW). The
+  threshold voltage stage already gives 91,159 of 104,498 cells RVT; the
+  3,303 cells on clock networks and 216 dont_touch cells keep their
+  threshold. Meeting 15% at SS needs the idle leakage cut by about a third
+  or the clock power that idle still spends (the ungated `core_clk` tree
+  and the 70 configuration shadow registers, runs/r26_power_breakdown.rst):
+  not tried.
+- Lane windows (r29): margins 19.4 / 16.4 / 19.2 / 20.8 ps at SS and 25.4 /
+  23.6 / 25.8 / 27.0 ps at FF on lanes 0 to 3, each at or above release
+  1.0's, so lane 0's margin, the one aim of release 1.1 that release 1.1
+  missed (15.0 ps at SS, 23.4 ps at FF against 16.2 and 24.4 ps), is met on
+  r29's layout with the output flops moved to their gate's leaf. The tree
+  stage's log of r28 (which r29 reused) reports lane 0's gate with 0 of its
+  17 flops moved and lanes 1 to 3 with 7 each; why lane 0 needed no move
+  was not read. The windows rest on fixed cells (the pin path cells in
+  SLVT and dont_touch, a buffer beside each output flop on its scan
+  branch) and on the lane clock step; no stage of the flow repairs the
+  lane pins, since its sessions load both corners.
 - Two builds of one flow: r25's last start and r26 (a clean run) gave the
   same views byte for byte (`rebuilt`, `make check-manifest`), the GDS,
   SPEF and netlist included; release 1.0's two builds (r20, r21) had
   differed from the route stage's first repair round on, which 6203a27
   changed (runs/r22_builds_compared.rst). r25's first two starts also
   wrote byte-equal databases up to the first repair round.
-- Hold at FF is +7.0 ps (release 1.0.1: +0.26 ps), at the lane pins +8.4
-  ps at SS. The idle ratio is 9.31% against 15% (release 1.0.1: 14.61%).
-  The power breakdowns (runs/r21_power_breakdown.rst for release 1.0,
-  runs/r26_power_breakdown.rst for release 1.1) put 0.20 of the 0.63 mW
-  idle power in the ungated part of the `core_clk` tree (release 1.0: 0.57
-  of 1.29 mW). The 70 configuration shadow registers that idle still
-  clocks are not gated: that is an RTL change after freeze, and the power
-  aims are met without it.
-- `make signoff` from a clean checkout took 3 h 25 min 23 s on 8 threads
-  (r26, on a machine that other jobs shared for parts of the run; r23: 4 h
-  6 min 6 s, r21: 2 h 53 min 52 s), within the 5 hours set for a clean
-  build; the threshold voltage stage takes 33 min of it.
-- Hold cells (r26): 3,413 HB4xp67 resizer hold cells at the tree stage,
-  209 chain cells at global route and 112 in the route stage, 103,884
-  cells on the final layout (release 1.0: 7,722 BUFx2, 959 and 720 chain
-  cells, 109,838 cells; r14: 120,595 cells).
-- The tree stage's estimate is 352.2 ps (r23: 364.7 ps), over the
-  specification's 330 ps aim; the routed tree came 30 ps under it (322.3
-  ps at SS), and the skew passes (74.5 ps at SS). A 20 ps latency padding
+- Hold at FF is +8.7 ps (r29; release 1.1 +7.0 ps), at the lane pins
+  +13.7 ps at SS.
+- Time: r29's route stage took 1 h 34 min with one repair round (r28's
+  2 h 36 min with three, which the slew misses kept going). The last
+  clean `make signoff` to its end is r26 (3 h 25 min 23 s); r28 stopped
+  after 3 h 11 min 33 s.
+- Bench runs at other seeds: `slice_end` at seed 5 and `apb` at seed 3
+  fail for reasons in the bench (its generator and a reset watcher's race),
+  listed in the verification plan; the runs at the configured seeds pass.
+- The tree stage's estimate is 361.0 ps in r28 (r26: 352.2 ps, r23: 364.7
+  ps), over the specification's 330 ps aim; r29's routed tree came 37 ps
+  under it (323.9 ps at SS), and the skew passes (69.7 ps at SS). A 20 ps latency padding
   window (r18) lowers the estimate's spread at the cost of 500 padding
   cells; not adopted.
 - The synthesized size is 1.7 times the plan's estimate (run r01).
