@@ -56,7 +56,7 @@
       "+test=idle",
       "+test=depths",
       "+test=formats",
-      "+test=fill",
+      "+test=fill +verilator+rand+reset+2 +verilator+seed+8",
       "+test=release",
       "+test=slice_end",
       "+test=backpressure",

@@ -12,9 +12,9 @@ POWER_IDLE_SAIF ?= $(POWER_BUILD)/idle.saif
 
 .PHONY: idle-power power-netlist-changed
 
-# the ratio is a target at SS (idle_power_ss.log). the TT reading
-# (idle_power.log) is the one that releases up to 1.1 reported, and the
-# breakdown reproduces it. both are held to the limit.
+# the ratio is read at SS (idle_power_ss.log), the targets' corner, and at TT
+# (idle_power.log), the reading that the breakdown reproduces; both are held
+# to the limit.
 POWER_ENV = POWER_DB=$(POWER_DB) POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) \
   POWER_WORKLOAD_SAIF=$(POWER_WORKLOAD_SAIF) POWER_IDLE_SAIF=$(POWER_IDLE_SAIF) \
   POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT)

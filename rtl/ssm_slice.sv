@@ -34,7 +34,10 @@ module ssm_slice (
   // slice has finished the previous frame. a slice that still takes or drains
   // the previous frame's groups (after an overrun) keeps the old copy, marks it
   // stale and loads the shadow registers once it is done, so that the geometry
-  // of a frame is never mixed.
+  // of a frame is never mixed. the core reset clears the copy as it clears the
+  // shadow registers, so that no unit of the slice runs from a power-up value
+  // before the first commit (with a slice height of 0 the chunk writer is
+  // full and idle).
   logic        geometry_valid;
   logic [3:0]  geometry_bpc;
   logic [1:0]  geometry_chroma;
@@ -69,7 +72,13 @@ module ssm_slice (
   end
 
   always_ff @(posedge clk) begin
-    if (load_held) begin
+    if (rst) begin
+      geometry_bpc <= 4'd0;
+      geometry_chroma <= 2'd0;
+      geometry_groups_per_line <= 16'd0;
+      geometry_slice_height <= 16'd0;
+      geometry_chunk_size <= 10'd0;
+    end else if (load_held) begin
       geometry_bpc <= held_bpc;
       geometry_chroma <= held_chroma;
       geometry_groups_per_line <= held_groups_per_line;

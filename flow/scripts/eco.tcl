@@ -96,9 +96,8 @@ utl::info FLW 962 "[llength $lane_cells] lane pin cells, $swapped set to SLVT, a
 # parasitics extracted from the routed database in a session of its own
 # (eco_extract.tcl, run by make before this script). they are read after the
 # swap above: the swapped cells' pins are those of the old ones, so the
-# extraction stands for them, and read before it, the resizer stopped on
-# EST-0104 (inconsistent parasitics state) in r28's ECO stage, the first to
-# find a miss to repair
+# extraction stands for them, and the resizer stops on a cell changed after
+# the parasitics were read (EST-0104, inconsistent parasitics state)
 eco_parasitics $::env(ECO_SPEF)
 global_route -start_incremental
 # repairs only where the extraction shows a miss: the setup repair's trial

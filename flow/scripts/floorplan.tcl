@@ -57,10 +57,9 @@ set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts "floorplan: at [format %.0f [expr {100 * $utilization}]]% and 1:$aspect the area would give a die of [format %.3f $die_width] x [format %.3f $die_height] um"
 
-# the die itself is the one fixed at RTL freeze: r29 (8022bd1, 577 more
-# cells at synthesis than the frozen RTL) took the die from the utilization
-# and came out 49 um2 over the locked goal. the core is one margin in; it
-# must hold whole sites and pairs of rows
+# the die itself is the outline fixed at RTL freeze, which the locked goal
+# bounds; the utilization above only gives the report. the core is one
+# margin in and must hold whole sites and pairs of rows
 set die_width $::env(FLOORPLAN_DIE_WIDTH)
 set die_height $::env(FLOORPLAN_DIE_HEIGHT)
 set core_width [expr {$die_width - 2 * $margin}]

@@ -1,16 +1,12 @@
 # load splitting for slews that the wire, not the driver, misses
 # after the resizer's slew repair, a net can still miss the slew limit at its
-# far load pins while its driver's own output slew is small. in r28 a BUFx24
-# drove 65 NAND3 inputs of a balance FIFO's write select (net10431, about
-# 97 fF) with an output slew of 24 ps, and the routed wires added 96 ps of
-# delay on the way to the far pins, where the slew read 322 to 334 ps
-# against the 320 ps limit at the fast corner on 22 pins. repair_design
-# listed the net, changed nothing (no cell resized, no buffer), and the three
-# repair rounds of the route stage ended with the same 22 misses. here each
-# such net gets one buffer in front of its far loads: the loads at least
-# half as far from the driver as the farthest missing pin, at their centroid,
-# so that the far group hangs on a short net of its own and the driver's net
-# loses that group's wire. returns the buffers added.
+# far load pins while its driver's own output slew is small: the routed wires
+# set the slew there, and the resizer lists such a net and changes nothing,
+# since a larger driver does not shorten the wire. each such net gets one
+# buffer in front of its far loads: the loads at least half as far from the
+# driver as the farthest missing pin, at their centroid, so that the far group
+# hangs on a short net of its own and the driver's net loses that group's
+# wire. returns the buffers added.
 set ::slew_split_cell BUFx12f_ASAP7_75t_L
 
 # the pins that miss their slew limit, read from the checker's own report;
