@@ -232,7 +232,12 @@ answers finding 1.6.
        slice. Every slice offers its first group in cycle c+2 of a frame
        start in cycle c and must have it taken there (encoder link), after
        the first commit from reset and from a core reset, with no commit and
-       with a commit of the same or a new geometry.
+       with a commit of the same or a new geometry. The run starts with every
+       register and variable at a random value (``+verilator+rand+reset+2``,
+       seed 8), so the first reset must leave nothing of the power-up state:
+       on 8022bd1, whose slice geometry copies had no reset, the first
+       frame's line 0 came out with an empty chunk (``frame 1 line 0 burst
+       byte 4 is 00, expected 57``).
      - 1.4
    * - ``release``
      - Back-to-back groups with 1-bit chroma over 600-pixel slices at 8, 10
@@ -442,10 +447,10 @@ Both checks repeat the twelve runs:
      - result
      - bar
    * - line coverage
-     - 99.3% (913 of 919)
+     - 99.6% (921 of 925; RTL 6d5f36c)
      - 90%
    * - branch coverage
-     - 98.9% (454 of 459)
+     - 99.1% (456 of 460; RTL 6d5f36c)
      - 90%
    * - mutants, whole design
      - 30 of 30 caught
@@ -631,7 +636,15 @@ What is not covered
   unreset state the RTL's assertions judge values that the specification
   does not define, and the balance FIFO's staging assertion fails at once.
   The reset behaviour from an unknown state is left to the four-state
-  simulation (``make reset-x``) and to gatesim's random starts.
+  simulation (``make reset-x``), to gatesim's random starts, and to the
+  ``fill`` run's random power-up start at one seed (8). Of seeds 1 to 100
+  of that start on the mended RTL (a private build of the bench, not kept),
+  50 pass and 50 stop on an RTL assertion within the first 7 ns, while the
+  core reset is still held (39 "two mux words in one cycle", 4 "lane FIFO
+  pointers out of range", 4 "chunk writer queue overflow", 2 in a balance
+  FIFO, 1 in an input stage), since the assertions are gated by
+  synchronized resets whose own flops start random. None of the 100 failed
+  a bench check; the runs that stopped were not judged after reset.
 - Only the stated clock periods are run. The crossings at other frequency
   ratios, and the lane FIFO running empty in a burst below the interface
   document's 2.75 ratio of clock periods, are not exercised by the runs of

@@ -19,8 +19,8 @@ end, the encoder pins on the west edge and the PHY lanes on the east edge.
 
 **Status: the last signed-off layout is run r26 (release 1.1, commit
 327aeac, frozen RTL d8c885f): `SIGNOFF PASS whanganui_ssm: 29 passed`.
-The RTL has changed since (8022bd1, see RTL freeze below), and its layout
-is not signed off yet.** Run r28, a clean `make signoff` of 8022bd1,
+The RTL has changed since (8022bd1 and 6d5f36c, see RTL freeze below),
+and no layout of the current RTL exists yet.** Run r28, a clean `make signoff` of 8022bd1,
 stopped in the ECO stage on 22 slew misses of one net (runs/r28_make_signoff.rst).
 Run r29 continued r28's build from the global route with the slew split
 (0c15071) and reached sign-off: `SIGNOFF FAIL whanganui_ssm (not signed
@@ -32,8 +32,10 @@ failed because `views/` still holds release 1.1's views, which a changed
 layout cannot reproduce. Of the own checks, the idle to full-load power
 ratio at SS, the corner of the targets, fails: 18.71% against 15% (9.67% at
 TT); every other own check passed on r29 but the manifest check, which
-fails with `rebuilt`. Run r30, a clean `make signoff` of 28bfe9d, is the
-next layout of the changed RTL. Layout figures marked r29 below come from
+fails with `rebuilt`. Run r30, a clean `make signoff` of 28bfe9d (RTL
+8022bd1, fixed outline), was started to check the flow's changes; it
+predates 6d5f36c, so the layout to sign off is a run of 6d5f36c or later.
+Layout figures marked r29 below come from
 r29's layout of 8022bd1; those marked r26 from release 1.1's layout of the
 frozen RTL. The views in `views/`, the release excerpts, the picture and
 the east-edge pin table of the integration notes are still r26's. Each
@@ -47,7 +49,7 @@ flops onto the leaf of the lane's forwarded clock gate, as the
 specification places them (runs/r27_lane_leaf_trial.rst), the route stage
 splits the far loads of nets whose wires miss the slew limit
 (`flow/scripts/slew_split.tcl`), and the floorplan takes the fixed outline.
-r29 is the first full layout with the first two; the third awaits r30.
+r29 is the first full layout with the first two.
 
 ## Targets and results
 
@@ -62,12 +64,12 @@ r29 is the first full layout with the first two; the third awaits r30.
 | lane outputs against their forwarded clock | +/-40 ps at SS and FF | 8022bd1, final layout: -16.3 to +23.6 ps at SS, -7.2 to +16.4 ps at FF, all four lanes, met; window margins 19.4 / 16.4 / 19.2 / 20.8 ps at SS and 25.4 / 23.6 / 25.8 / 27.0 ps at FF on lanes 0 to 3, each at or above release 1.0's; sign-off's output setup +15.4 ps and output hold +13.7 ps at SS. Frozen RTL (release 1.1): -21.6 to +27.2 ps at SS, lane 0 15.0 ps of margin. r19: up to +50.9 ps at SS | r29, 0c15071; r26, 238d835; r19 |
 | four forwarded clocks | within 150 ps | 8022bd1, final layout: 9.7 ps at SS, 8.3 ps at FF. Frozen RTL: 17.2 and 14.8 ps | r29, 0c15071; r26, 238d835 |
 | routing | no overflow, no violation | 8022bd1: global route 0 overflow; detailed route and the repair round's route 0 violations, 644,770 um, 1,129,420 vias (sign-off). Frozen RTL: 633,282 um | r29, 0c15071; r26, 238d835 |
-| lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, 8022bd1 |
-| groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 (the frozen RTL refused two cycles after the first commit from reset, 0.9992 on the sustained frame in simulation; see RTL freeze) | bench, 8022bd1 |
-| testbench on the RTL | all runs pass | 17 of 17 items pass (12 runs, the locked forwarded clock check included); at other seeds two runs fail for reasons in the bench (verification plan, "What is not covered") | bench, 8022bd1 |
-| RTL coverage, lines and branches | 90% | 99.3% lines, 98.9% branches (in CI) | coverage, ee0060d |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, ee0060d |
-| planned size | about 50,000 instances, 100,000 cells ceiling | 97,514 cells at synthesis of 8022bd1 (frozen RTL 96,937); 104,498 on r29's final layout (release 1.1: 103,884; release 1.0: 109,838; r14: 120,595) | 8022bd1; r29, 0c15071; r26, 238d835 |
+| lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, 6d5f36c |
+| groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 (the frozen RTL refused two cycles after the first commit from reset, 0.9992 on the sustained frame in simulation; see RTL freeze) | bench, 6d5f36c |
+| testbench on the RTL | all runs pass | 17 of 17 items pass (12 runs, the locked forwarded clock check included; `fill` from a random power-up state); at other seeds two runs fail for reasons in the bench, and random power-up starts at other seeds stop on RTL assertions while the core reset is held (verification plan, "What is not covered") | bench, 6d5f36c |
+| RTL coverage, lines and branches | 90% | 99.6% lines (921 of 925), 99.1% branches (456 of 460) (in CI) | coverage, 6d5f36c |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, 6d5f36c |
+| planned size | about 50,000 instances, 100,000 cells ceiling | 98,568 cells in the synthesis report of 6d5f36c; 97,514 at synthesis of 8022bd1 in sign-off's count (frozen RTL 96,937); 104,498 on r29's final layout (release 1.1: 103,884; release 1.0: 109,838; r14: 120,595) | 6d5f36c; 8022bd1; r29, 0c15071; r26, 238d835 |
 | outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; r26's final die equals it (`make check-outline`, runs/release_outline.rst). **r29 missed it**: 150.552 x 225.720 um, 33,983 um2, sign-off's `goals` failed, since the floorplan solved the die from the changed RTL's area; 28bfe9d takes the fixed outline (53.11% utilization on it), not yet routed | d8c885f; r26, 238d835; r29, 0c15071 |
 | SLVT share | at most 28% of cells | 1.29% of 104,498 cells on the final layout (`make check-slvt`); release 1.1: 1.24%, release 1.0.1: 5.64% | r29, 0c15071; r26, 238d835 |
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
@@ -174,7 +176,7 @@ forwarded clocks leave through a buffered delay (r06), and the group register
 loads only a taken group (review of the layout changes). Any later RTL change
 needs a reason from a report, a review or a failing test.
 
-After freeze the RTL changed once, at 8022bd1, for five defects at the ports
+After freeze the RTL changed twice. The first change, at 8022bd1, mends five defects at the ports
 that simulation against the interface document found, each with a bench run
 that failed before the change: the forwarded clocks now run in the lane cycle
 before a burst (the locked lane check failed 11 of the 12 runs), an
@@ -184,6 +186,15 @@ geometry until it has drained, and a commit loads the slices' geometry copies
 at the edge after the registered frame strobe, so that `enc_ready` is high
 from the second cycle after the strobe and the third cycle's decision uses
 the new geometry. Synthesis of 8022bd1 gives 97,514 cells (frozen RTL 96,937).
+
+The second change, at 6d5f36c, mends a defect of the first: the slices'
+geometry copies had no reset and loaded only at a commit, so after power-up
+a copy with a chunk size of 0 and a slice height other than 0 filled its
+chunk buffer with empty chunks before the first commit. The core reset now
+clears each copy as it clears the shadow registers. The `fill` run starts
+from a random power-up state and failed on 8022bd1 (`frame 1 line 0 burst
+byte 4 is 00, expected 57`). The flow's synthesis report counts 98,568
+cells for 6d5f36c (97,529 for 8022bd1 in the same report).
 
 At the 53% starting utilization the frozen RTL (96,937 cells, 16,174.6 um2 at
 synthesis, 13,891.6 um2 of standard cells with scan flops and 3,651.6 um2 of
@@ -200,9 +211,10 @@ the planned size, which sign-off does not judge, and the idle to full-load
 power ratio at SS, an own check that fails. Nothing is waived. What remains
 open or thin:
 
-- The changed RTL (8022bd1) is not signed off. r29's sign-off failed
-  `goals` on the die and `rebuilt` on the views (see Status); the fixed
-  outline (28bfe9d) has not been routed yet. Until a run of it passes, the
+- The current RTL (6d5f36c) has no layout and is not signed off. r29, of
+  8022bd1, failed sign-off's `goals` on the die and `rebuilt` on the views
+  (see Status); the fixed outline (28bfe9d) was not yet routed when r30
+  started, and r30 is of 8022bd1. Until a run of it passes, the
   views in `views/` stay release 1.1's, and a `make signoff` of this commit
   is expected to fail `rebuilt` and the manifest check. A new release
   needs that run, new views from it, and a second sign-off run against
@@ -225,8 +237,9 @@ open or thin:
   missed (15.0 ps at SS, 23.4 ps at FF against 16.2 and 24.4 ps), is met on
   r29's layout with the output flops moved to their gate's leaf. The tree
   stage's log of r28 (which r29 reused) reports lane 0's gate with 0 of its
-  17 flops moved and lanes 1 to 3 with 7 each; why lane 0 needed no move
-  was not read. The windows rest on fixed cells (the pin path cells in
+  17 flops moved and lanes 1 to 3 with 7 each: the stage moves the gate to
+  the leaf that holds most of the lane's flops, and lane 0's 17 were
+  already on one leaf. The windows rest on fixed cells (the pin path cells in
   SLVT and dont_touch, a buffer beside each output flop on its scan
   branch) and on the lane clock step; no stage of the flow repairs the
   lane pins, since its sessions load both corners.
