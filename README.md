@@ -33,8 +33,10 @@ layout cannot reproduce. Of the own checks, the idle to full-load power
 ratio at SS, the corner of the targets, fails: 18.71% against 15% (9.67% at
 TT); every other own check passed on r29 but the manifest check, which
 fails with `rebuilt`. Run r30, a clean `make signoff` of 28bfe9d (RTL
-8022bd1, fixed outline), was started to check the flow's changes; it
-predates 6d5f36c, so the layout to sign off is a run of 6d5f36c or later.
+8022bd1 on the fixed outline), was stopped in its route stage when
+6d5f36c superseded its RTL (runs/r30_fixed_outline.rst). Run r31, a clean
+`make signoff` of 6eaf958 (RTL 6d5f36c), the layout to sign off, started
+at 20:47 UTC on 2026-12-28 and had not finished when this was written.
 Layout figures marked r29 below come from
 r29's layout of 8022bd1; those marked r26 from release 1.1's layout of the
 frozen RTL. The views in `views/`, the release excerpts, the picture and
@@ -213,8 +215,8 @@ open or thin:
 
 - The current RTL (6d5f36c) has no layout and is not signed off. r29, of
   8022bd1, failed sign-off's `goals` on the die and `rebuilt` on the views
-  (see Status); the fixed outline (28bfe9d) was not yet routed when r30
-  started, and r30 is of 8022bd1. Until a run of it passes, the
+  (see Status). r30 placed and globally routed 8022bd1 on the fixed
+  outline (0 overflow) and was stopped; r31 lays out 6d5f36c. Until a run of it passes, the
   views in `views/` stay release 1.1's, and a `make signoff` of this commit
   is expected to fail `rebuilt` and the manifest check. A new release
   needs that run, new views from it, and a second sign-off run against
