@@ -28,7 +28,7 @@ GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/route.mk $(addprefix $(FLOW
 ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl eco_repairs.tcl eco_extract.tcl hold_mend.tcl slew_split.tcl)
 FILL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/fill.mk
 ECO_INPUTS = $(FLOW_STAMPS)/fill $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco.tcl eco_repairs.tcl hold_mend.tcl slew_split.tcl vt_swap.tcl)
-LANE_CLOCK_INPUTS = $(FLOW_STAMPS)/eco $(addprefix $(FLOW_DIR)/scripts/,lane_clock_vt.py diag_lane_clock_swap.tcl check_clocks.tcl) \
+LANE_CLOCK_INPUTS = $(FLOW_STAMPS)/eco $(addprefix $(FLOW_DIR)/scripts/,lane_clock_vt.py diag_lane_clock_swap.tcl check_clocks.tcl clock_skew_vt.tcl) \
                     $(PROJECT_ROOT)/constraints/func.sdc
 FINAL_INPUTS = $(FLOW_STAMPS)/lane_clock $(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/pdn.tcl
 
@@ -88,19 +88,33 @@ $(FLOW_RESULTS)/5_5_vt.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 
 # the threshold voltage of each lane's forwarded clock branch, chosen by the
 # lane's window at SS and FF (lane_clock_vt.py), on the database of the
-# threshold voltage stage; its extraction stands, as no wire changes. the
-# final stage reads the result as 5_route
+# threshold voltage stage, then the core_clk skew by the threshold voltage
+# of leaf drivers (clock_skew_vt.tcl: SS, then FF, a session each, with the
+# skew limit of make check-clocks less a margin); the extraction stands, as
+# no wire changes. the final stage reads the result as 5_route
 LANE_CLOCK_WORK = $(FLOW_WORK)/logs/asap7/whanganui_ssm/base/5_6_lane_clock
+SKEW_MARGIN_PS ?= 4
+SKEW_ENV = cd $(FLOW_HOME) && FLOW_VARIABLES=$(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl \
+           SKEW_DB=$(FLOW_RESULTS)/5_6_lane_clock.odb SKEW_SPEF=$(FLOW_RESULTS)/5_5_vt_input.spef \
+           SKEW_SDC=$(PROJECT_ROOT)/constraints/func.sdc SKEW_LIMIT_PS=$(CORE_SKEW_LIMIT_PS) \
+           SKEW_MARGIN_PS=$(SKEW_MARGIN_PS) SKEW_SWAPS=$(FLOW_RESULTS)/skew_swaps_ss.txt
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_5_vt.odb $(FLOW_STAMPS)/lane_clock
 	$(ORFS) vars
-	rm -rf $(LANE_CLOCK_WORK)
+	rm -rf $(LANE_CLOCK_WORK) $(FLOW_RESULTS)/skew_swaps_ss.txt $(FLOW_RESULTS)/skew_swaps.txt $(FLOW_RESULTS)/5_7_skew.odb
 	$(PYTHON) $(FLOW_DIR)/scripts/lane_clock_vt.py --db $(FLOW_RESULTS)/5_5_vt.odb \
 	  --spef $(FLOW_RESULTS)/5_5_vt_input.spef --sdc $(PROJECT_ROOT)/constraints/func.sdc \
 	  --variables $(FLOW_WORK)/objects/asap7/whanganui_ssm/base/vars.tcl --scripts $(FLOW_DIR)/scripts \
 	  --work $(LANE_CLOCK_WORK) --output $(FLOW_RESULTS)/5_6_lane_clock.odb \
 	  --table $(FLOW_RESULTS)/lane_clock_vt.txt \
 	  2>&1 | tee $(FLOW_WORK)/logs/asap7/whanganui_ssm/base/5_6_lane_clock.log
-	cp $(FLOW_RESULTS)/5_6_lane_clock.odb $@
+	$(SKEW_ENV) SKEW_STEP=slow openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/clock_skew_vt.tcl \
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/whanganui_ssm/base/5_7_skew_slow.log
+	test -f $(FLOW_RESULTS)/skew_swaps_ss.txt
+	$(SKEW_ENV) SKEW_STEP=fast SKEW_SWAPS_OUTPUT=$(FLOW_RESULTS)/skew_swaps.txt SKEW_OUTPUT=$(FLOW_RESULTS)/5_7_skew.odb \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/clock_skew_vt.tcl \
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/whanganui_ssm/base/5_7_skew_fast.log
+	test -f $(FLOW_RESULTS)/5_7_skew.odb
+	cp $(FLOW_RESULTS)/5_7_skew.odb $@
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 
 # threshold voltage by slack (vt_swap.tcl) on a routed database of the
