@@ -354,6 +354,13 @@ clocks' delay cells keep their threshold. On release 1.0's layout this
 gave 98,384 cells the higher threshold and cut leakage at TT by three
 quarters (a study on r21, and r24 with the flow's stage).
 
+The routed tree's spread can differ from the tree stage's estimate (r31:
+73.2 ps estimated, 82.3 ps routed at SS). The last step before the final
+stage measures the ``core_clk`` skew as the clock check does and, while it
+is over the 80 ps limit less a 4 ps margin, gives the LVT cells that drive
+the earliest registers' clock pins their RVT twin, at SS and then at FF.
+It only slows early leaves: SLVT stays out of the clock network.
+
 Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67), which the
 platform bars from synthesis and other repair. HB4xp67 gives about 35 ps at
 FF for the area of a BUFx4, where a BUFx2 gives 13 ps, so the same hold

@@ -4,11 +4,12 @@
 # does (the late arrival at every register clock pin from the clock's port,
 # with the derates of func.sdc, register files left out) and, while the
 # spread is over the target (SKEW_LIMIT_PS less SKEW_MARGIN_PS), gives the
-# cells that drive the clock pins of the latest registers the SL twin of
-# their L cell, and, once none of those is left, the cells that drive the
-# earliest registers' clock pins the R twin. in ASAP7 the R, L and SL cells
-# of one function and size share their outline and pins, so no wire changes
-# and the extraction stands.
+# LVT cells that drive the clock pins of the earliest registers their RVT
+# twin, which is slower. in ASAP7 the R, L and SL cells of one function and
+# size share their outline and pins, so no wire changes and the extraction
+# stands. the latest registers are not sped up with SLVT, since the
+# specification keeps SLVT out of the clock trunk and of low-activity banks
+# such as the size FIFO, whose gates were the latest in r31.
 #
 # each step is a session with one corner loaded, as in the threshold voltage
 # stage: SKEW_STEP=slow measures and swaps at SS and writes the list of
@@ -50,8 +51,8 @@ foreach file $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $step]) 
 read_db $::env(SKEW_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
-if {[$db findMaster ICGx4_ASAP7_75t_R] eq "NULL" || [$db findMaster ICGx4_ASAP7_75t_SL] eq "NULL"} {
-  error "clock_skew_vt: the database lacks the R or SL cells' LEF"
+if {[$db findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+  error "clock_skew_vt: the database lacks the R cells' LEF"
 }
 set ::clock_tree_built 1
 read_sdc $::env(SKEW_SDC)
@@ -154,33 +155,18 @@ lassign [spread $latencies] low high
 utl::info FLW 993 [format "%s: core_clk skew %.1f ps (%.1f to %.1f ps over %d register clock pins), target %.1f ps" \
   $step [expr {$high - $low}] $low $high [dict size $latencies] $target]
 for {set round 1} {$round <= 8 && $high - $low > $target} {incr round} {
-  set late [dict create]
   set early [dict create]
   dict for {name latency} $latencies {
-    if {$latency > $low + $target} {
-      dict set late [leaf_driver $name] 1
-    }
     if {$latency < $high - $target} {
       dict set early [leaf_driver $name] 1
     }
   }
   set changed {}
-  foreach inst [dict keys $late] {
-    set other [twin $inst SL]
+  foreach inst [dict keys $early] {
+    set other [twin $inst R]
     if {$other ne ""} {
       $inst swapMaster $other
       lappend changed [list [$inst getName] [$other getName]]
-    }
-  }
-  set side late
-  if {![llength $changed]} {
-    set side early
-    foreach inst [dict keys $early] {
-      set other [twin $inst R]
-      if {$other ne ""} {
-        $inst swapMaster $other
-        lappend changed [list [$inst getName] [$other getName]]
-      }
     }
   }
   if {![llength $changed]} {
@@ -189,8 +175,8 @@ for {set round 1} {$round <= 8 && $high - $low > $target} {incr round} {
   set swaps [concat $swaps $changed]
   set latencies [latencies]
   lassign [spread $latencies] low high
-  utl::info FLW 994 [format "%s round %d: %d drivers of the %s registers swapped, skew %.1f ps (%.1f to %.1f ps)" \
-    $step $round [llength $changed] $side [expr {$high - $low}] $low $high]
+  utl::info FLW 994 [format "%s round %d: %d drivers of the earliest registers set to RVT, skew %.1f ps (%.1f to %.1f ps)" \
+    $step $round [llength $changed] [expr {$high - $low}] $low $high]
 }
 if {$high - $low > $target} {
   utl::warn FLW 995 [format "%s: core_clk skew %.1f ps is over the target %.1f ps, no leaf driver left to swap" \
