@@ -51,81 +51,81 @@ set_load 15 [get_ports phy_lane*]
 set_propagated_clock [all_clocks]
 
 # encoder link, west edge
-# core_clk reaches gen_slice[0].u_slice.u_size_fifo.storage[34][13]_reg/CLK, the register nearest its mean arrival
-# (169.358 ps), 154.608 ps early and 184.111 ps late
-set_input_delay -clock core_clk -max 714.111 [get_ports {enc_valid* enc_data* enc_size*}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {enc_valid* enc_data* enc_size*}]
-set_output_delay -clock core_clk -max 345.889 [get_ports enc_ready*]
-set_output_delay -clock core_clk -min -154.608 [get_ports enc_ready*]
+# core_clk reaches gen_slice[0].u_slice.gen_substream[2].u_packer.accumulator_count[5]_reg/CLK, the register nearest its mean arrival
+# (171.245 ps), 157.271 ps early and 185.233 ps late
+set_input_delay -clock core_clk -max 715.233 [get_ports {enc_valid* enc_data* enc_size*}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {enc_valid* enc_data* enc_size*}]
+set_output_delay -clock core_clk -max 344.767 [get_ports enc_ready*]
+set_output_delay -clock core_clk -min -157.271 [get_ports enc_ready*]
 
 # display strobes and interrupt, north edge
-set_input_delay -clock core_clk -max 774.111 [get_ports disp_*]
-set_input_delay -clock core_clk -min 154.608 [get_ports disp_*]
-set_output_delay -clock core_clk -max 405.889 [get_ports irq]
-set_output_delay -clock core_clk -min -154.608 [get_ports irq]
+set_input_delay -clock core_clk -max 775.233 [get_ports disp_*]
+set_input_delay -clock core_clk -min 157.271 [get_ports disp_*]
+set_output_delay -clock core_clk -max 404.767 [get_ports irq]
+set_output_delay -clock core_clk -min -157.271 [get_ports irq]
 
 # apb, north edge
-# apb_clk reaches u_config.core_in_reset_last_reg/CLK, the register nearest its mean arrival
-# (134.691 ps), 126.483 ps early and 145.248 ps late
-set_input_delay -clock apb_clk -max 4145.248 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay -clock apb_clk -min 126.483 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay -clock apb_clk -max 3854.752 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock apb_clk -min -126.483 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+# apb_clk reaches u_config.apb_irq_enable[0]_reg/CLK, the register nearest its mean arrival
+# (135.786 ps), 126.339 ps early and 145.103 ps late
+set_input_delay -clock apb_clk -max 4145.103 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay -clock apb_clk -min 126.339 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay -clock apb_clk -max 3854.897 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay -clock apb_clk -min -126.339 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # scan ports, north edge
 # nothing samples the chains in functional use. each chain's ports get the
 # strobe budget of their edge on the chain's clock, so none is unconstrained.
-# lane_clk reaches gen_lane[3].u_cluster.data[5]_reg/CLK, the register nearest its mean arrival
-# (94.637 ps), 87.196 ps early and 102.063 ps late
-set_input_delay -clock core_clk -max 774.111 [get_ports {scan_in[0]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[0]}]
-set_output_delay -clock core_clk -max 405.889 [get_ports {scan_out[0]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[0]}]
+# lane_clk reaches u_lane_reset_sync.stage2_reg/CLK, the register nearest its mean arrival
+# (110.819 ps), 105.342 ps early and 122.485 ps late
+set_input_delay -clock core_clk -max 775.233 [get_ports {scan_in[0]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[0]}]
+set_output_delay -clock core_clk -max 404.767 [get_ports {scan_out[0]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[0]}]
 
-set_input_delay -clock core_clk -max 774.111 [get_ports {scan_in[1]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[1]}]
-set_output_delay -clock core_clk -max 405.889 [get_ports {scan_out[1]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[1]}]
+set_input_delay -clock core_clk -max 775.233 [get_ports {scan_in[1]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[1]}]
+set_output_delay -clock core_clk -max 404.767 [get_ports {scan_out[1]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[1]}]
 
-set_input_delay -clock core_clk -max 774.111 [get_ports {scan_in[2]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[2]}]
-set_output_delay -clock core_clk -max 405.889 [get_ports {scan_out[2]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[2]}]
+set_input_delay -clock core_clk -max 775.233 [get_ports {scan_in[2]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[2]}]
+set_output_delay -clock core_clk -max 404.767 [get_ports {scan_out[2]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[2]}]
 
-set_input_delay -clock core_clk -max 774.111 [get_ports {scan_in[3]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[3]}]
-set_output_delay -clock core_clk -max 405.889 [get_ports {scan_out[3]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[3]}]
+set_input_delay -clock core_clk -max 775.233 [get_ports {scan_in[3]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[3]}]
+set_output_delay -clock core_clk -max 404.767 [get_ports {scan_out[3]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[3]}]
 
-set_input_delay -clock core_clk -max 774.111 [get_ports {scan_in[4]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[4]}]
-set_output_delay -clock core_clk -max 405.889 [get_ports {scan_out[4]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[4]}]
+set_input_delay -clock core_clk -max 775.233 [get_ports {scan_in[4]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[4]}]
+set_output_delay -clock core_clk -max 404.767 [get_ports {scan_out[4]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[4]}]
 
-set_input_delay -clock core_clk -max 774.111 [get_ports {scan_in[5]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[5]}]
-set_output_delay -clock core_clk -max 405.889 [get_ports {scan_out[5]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[5]}]
+set_input_delay -clock core_clk -max 775.233 [get_ports {scan_in[5]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[5]}]
+set_output_delay -clock core_clk -max 404.767 [get_ports {scan_out[5]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[5]}]
 
-set_input_delay -clock core_clk -max 774.111 [get_ports {scan_in[6]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[6]}]
-set_output_delay -clock core_clk -max 405.889 [get_ports {scan_out[6]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[6]}]
+set_input_delay -clock core_clk -max 775.233 [get_ports {scan_in[6]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[6]}]
+set_output_delay -clock core_clk -max 404.767 [get_ports {scan_out[6]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[6]}]
 
-set_input_delay -clock core_clk -max 774.111 [get_ports {scan_in[7]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[7]}]
-set_output_delay -clock core_clk -max 405.889 [get_ports {scan_out[7]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 775.233 [get_ports {scan_in[7]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[7]}]
+set_output_delay -clock core_clk -max 404.767 [get_ports {scan_out[7]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[7]}]
 
-set_input_delay -clock lane_clk -max 692.063 [get_ports {scan_in[8]}]
-set_input_delay -clock lane_clk -min 87.196 [get_ports {scan_in[8]}]
-set_output_delay -clock lane_clk -max 487.937 [get_ports {scan_out[8]}]
-set_output_delay -clock lane_clk -min -87.196 [get_ports {scan_out[8]}]
+set_input_delay -clock lane_clk -max 712.485 [get_ports {scan_in[8]}]
+set_input_delay -clock lane_clk -min 105.342 [get_ports {scan_in[8]}]
+set_output_delay -clock lane_clk -max 467.515 [get_ports {scan_out[8]}]
+set_output_delay -clock lane_clk -min -105.342 [get_ports {scan_out[8]}]
 
-set_input_delay -clock apb_clk -max 735.248 [get_ports {scan_in[9]}]
-set_input_delay -clock apb_clk -min 126.483 [get_ports {scan_in[9]}]
-set_output_delay -clock apb_clk -max 444.752 [get_ports {scan_out[9]}]
-set_output_delay -clock apb_clk -min -126.483 [get_ports {scan_out[9]}]
+set_input_delay -clock apb_clk -max 735.103 [get_ports {scan_in[9]}]
+set_input_delay -clock apb_clk -min 126.339 [get_ports {scan_in[9]}]
+set_output_delay -clock apb_clk -max 444.897 [get_ports {scan_out[9]}]
+set_output_delay -clock apb_clk -min -126.339 [get_ports {scan_out[9]}]
 
 # phy lanes, east edge
 # data and request leave on the same lane_clk edge as the lane's forwarded

@@ -51,81 +51,81 @@ set_load 15 [get_ports phy_lane*]
 set_propagated_clock [all_clocks]
 
 # encoder link, west edge
-# core_clk reaches u_lane_fifo.gen_entry[2].entry_q[5]_reg/CLK, the register nearest its mean arrival
-# (263.493 ps), 239.495 ps early and 287.490 ps late
-set_input_delay -clock core_clk -max 817.490 [get_ports {enc_valid* enc_data* enc_size*}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {enc_valid* enc_data* enc_size*}]
-set_output_delay -clock core_clk -max 242.510 [get_ports enc_ready*]
-set_output_delay -clock core_clk -min -239.495 [get_ports enc_ready*]
+# core_clk reaches gen_slice[2].u_slice.mux_word[19]_reg/CLK, the register nearest its mean arrival
+# (266.066 ps), 239.839 ps early and 292.294 ps late
+set_input_delay -clock core_clk -max 822.294 [get_ports {enc_valid* enc_data* enc_size*}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {enc_valid* enc_data* enc_size*}]
+set_output_delay -clock core_clk -max 237.706 [get_ports enc_ready*]
+set_output_delay -clock core_clk -min -239.839 [get_ports enc_ready*]
 
 # display strobes and interrupt, north edge
-set_input_delay -clock core_clk -max 877.490 [get_ports disp_*]
-set_input_delay -clock core_clk -min 239.495 [get_ports disp_*]
-set_output_delay -clock core_clk -max 302.510 [get_ports irq]
-set_output_delay -clock core_clk -min -239.495 [get_ports irq]
+set_input_delay -clock core_clk -max 882.294 [get_ports disp_*]
+set_input_delay -clock core_clk -min 239.839 [get_ports disp_*]
+set_output_delay -clock core_clk -max 297.706 [get_ports irq]
+set_output_delay -clock core_clk -min -239.839 [get_ports irq]
 
 # apb, north edge
-# apb_clk reaches u_config.u_status_req_to_apb.stage1_reg/CLK, the register nearest its mean arrival
-# (224.098 ps), 207.410 ps early and 240.669 ps late
-set_input_delay -clock apb_clk -max 4240.669 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay -clock apb_clk -min 207.410 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay -clock apb_clk -max 3759.331 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock apb_clk -min -207.410 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+# apb_clk reaches u_config.u_commit_ack_to_apb.q_reg/CLK, the register nearest its mean arrival
+# (225.913 ps), 206.649 ps early and 239.639 ps late
+set_input_delay -clock apb_clk -max 4239.639 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay -clock apb_clk -min 206.649 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay -clock apb_clk -max 3760.361 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay -clock apb_clk -min -206.649 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # scan ports, north edge
 # nothing samples the chains in functional use. each chain's ports get the
 # strobe budget of their edge on the chain's clock, so none is unconstrained.
-# lane_clk reaches u_lane_fifo.u_write_sync.stage1[3]_reg/CLK, the register nearest its mean arrival
-# (151.336 ps), 138.472 ps early and 164.116 ps late
-set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[0]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[0]}]
-set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[0]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[0]}]
+# lane_clk reaches gen_lane[1].u_cluster.data[15]_reg/CLK, the register nearest its mean arrival
+# (175.568 ps), 159.175 ps early and 187.292 ps late
+set_input_delay -clock core_clk -max 882.294 [get_ports {scan_in[0]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[0]}]
+set_output_delay -clock core_clk -max 297.706 [get_ports {scan_out[0]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[0]}]
 
-set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[1]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[1]}]
-set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[1]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[1]}]
+set_input_delay -clock core_clk -max 882.294 [get_ports {scan_in[1]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[1]}]
+set_output_delay -clock core_clk -max 297.706 [get_ports {scan_out[1]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[1]}]
 
-set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[2]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[2]}]
-set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[2]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[2]}]
+set_input_delay -clock core_clk -max 882.294 [get_ports {scan_in[2]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[2]}]
+set_output_delay -clock core_clk -max 297.706 [get_ports {scan_out[2]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[2]}]
 
-set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[3]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[3]}]
-set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[3]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[3]}]
+set_input_delay -clock core_clk -max 882.294 [get_ports {scan_in[3]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[3]}]
+set_output_delay -clock core_clk -max 297.706 [get_ports {scan_out[3]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[3]}]
 
-set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[4]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[4]}]
-set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[4]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[4]}]
+set_input_delay -clock core_clk -max 882.294 [get_ports {scan_in[4]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[4]}]
+set_output_delay -clock core_clk -max 297.706 [get_ports {scan_out[4]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[4]}]
 
-set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[5]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[5]}]
-set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[5]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[5]}]
+set_input_delay -clock core_clk -max 882.294 [get_ports {scan_in[5]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[5]}]
+set_output_delay -clock core_clk -max 297.706 [get_ports {scan_out[5]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[5]}]
 
-set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[6]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[6]}]
-set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[6]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[6]}]
+set_input_delay -clock core_clk -max 882.294 [get_ports {scan_in[6]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[6]}]
+set_output_delay -clock core_clk -max 297.706 [get_ports {scan_out[6]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[6]}]
 
-set_input_delay -clock core_clk -max 877.490 [get_ports {scan_in[7]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[7]}]
-set_output_delay -clock core_clk -max 302.510 [get_ports {scan_out[7]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 882.294 [get_ports {scan_in[7]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[7]}]
+set_output_delay -clock core_clk -max 297.706 [get_ports {scan_out[7]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[7]}]
 
-set_input_delay -clock lane_clk -max 754.116 [get_ports {scan_in[8]}]
-set_input_delay -clock lane_clk -min 138.472 [get_ports {scan_in[8]}]
-set_output_delay -clock lane_clk -max 425.884 [get_ports {scan_out[8]}]
-set_output_delay -clock lane_clk -min -138.472 [get_ports {scan_out[8]}]
+set_input_delay -clock lane_clk -max 777.292 [get_ports {scan_in[8]}]
+set_input_delay -clock lane_clk -min 159.175 [get_ports {scan_in[8]}]
+set_output_delay -clock lane_clk -max 402.708 [get_ports {scan_out[8]}]
+set_output_delay -clock lane_clk -min -159.175 [get_ports {scan_out[8]}]
 
-set_input_delay -clock apb_clk -max 830.669 [get_ports {scan_in[9]}]
-set_input_delay -clock apb_clk -min 207.410 [get_ports {scan_in[9]}]
-set_output_delay -clock apb_clk -max 349.331 [get_ports {scan_out[9]}]
-set_output_delay -clock apb_clk -min -207.410 [get_ports {scan_out[9]}]
+set_input_delay -clock apb_clk -max 829.639 [get_ports {scan_in[9]}]
+set_input_delay -clock apb_clk -min 206.649 [get_ports {scan_in[9]}]
+set_output_delay -clock apb_clk -max 350.361 [get_ports {scan_out[9]}]
+set_output_delay -clock apb_clk -min -206.649 [get_ports {scan_out[9]}]
 
 # phy lanes, east edge
 # data and request leave on the same lane_clk edge as the lane's forwarded

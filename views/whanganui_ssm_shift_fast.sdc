@@ -20,7 +20,7 @@ set_clock_uncertainty -hold 10 [get_clocks apb_clk]
 # test inputs
 # shift opens every clock gate and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# scan_en reaches 2218 clock gates' enables and the scan flops' scan
+# scan_en reaches 2169 clock gates' enables and the scan flops' scan
 # enables; it is held at the scan enables alone, since OpenSTA passes no
 # rising edge through a clock gate whose test enable is held at 1
 set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
@@ -43,78 +43,78 @@ set_propagated_clock [all_clocks]
 # scan chains
 # the tester drives and strobes every port at the shift rate with 40% of the
 # period outside the block, on the clock of the logic behind the port.
-# core_clk reaches gen_slice[0].u_slice.u_size_fifo.storage[34][13]_reg/CLK, the register nearest its mean arrival
-# (169.358 ps), 154.608 ps early and 184.111 ps late
-# lane_clk reaches gen_lane[3].u_cluster.data[5]_reg/CLK, the register nearest its mean arrival
-# (94.637 ps), 87.196 ps early and 102.063 ps late
-# apb_clk reaches u_config.core_in_reset_last_reg/CLK, the register nearest its mean arrival
-# (134.691 ps), 126.483 ps early and 145.248 ps late
-set_input_delay -clock core_clk -max 4184.111 [get_ports {scan_in[0]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[0]}]
-set_output_delay -clock core_clk -max 3815.889 [get_ports {scan_out[0]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[0]}]
+# core_clk reaches gen_slice[0].u_slice.gen_substream[2].u_packer.accumulator_count[5]_reg/CLK, the register nearest its mean arrival
+# (171.245 ps), 157.271 ps early and 185.233 ps late
+# lane_clk reaches u_lane_reset_sync.stage2_reg/CLK, the register nearest its mean arrival
+# (110.819 ps), 105.342 ps early and 122.485 ps late
+# apb_clk reaches u_config.apb_irq_enable[0]_reg/CLK, the register nearest its mean arrival
+# (135.786 ps), 126.339 ps early and 145.103 ps late
+set_input_delay -clock core_clk -max 4185.233 [get_ports {scan_in[0]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[0]}]
+set_output_delay -clock core_clk -max 3814.767 [get_ports {scan_out[0]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[0]}]
 
-set_input_delay -clock core_clk -max 4184.111 [get_ports {scan_in[1]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[1]}]
-set_output_delay -clock core_clk -max 3815.889 [get_ports {scan_out[1]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[1]}]
+set_input_delay -clock core_clk -max 4185.233 [get_ports {scan_in[1]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[1]}]
+set_output_delay -clock core_clk -max 3814.767 [get_ports {scan_out[1]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[1]}]
 
-set_input_delay -clock core_clk -max 4184.111 [get_ports {scan_in[2]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[2]}]
-set_output_delay -clock core_clk -max 3815.889 [get_ports {scan_out[2]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[2]}]
+set_input_delay -clock core_clk -max 4185.233 [get_ports {scan_in[2]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[2]}]
+set_output_delay -clock core_clk -max 3814.767 [get_ports {scan_out[2]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[2]}]
 
-set_input_delay -clock core_clk -max 4184.111 [get_ports {scan_in[3]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[3]}]
-set_output_delay -clock core_clk -max 3815.889 [get_ports {scan_out[3]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[3]}]
+set_input_delay -clock core_clk -max 4185.233 [get_ports {scan_in[3]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[3]}]
+set_output_delay -clock core_clk -max 3814.767 [get_ports {scan_out[3]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[3]}]
 
-set_input_delay -clock core_clk -max 4184.111 [get_ports {scan_in[4]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[4]}]
-set_output_delay -clock core_clk -max 3815.889 [get_ports {scan_out[4]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[4]}]
+set_input_delay -clock core_clk -max 4185.233 [get_ports {scan_in[4]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[4]}]
+set_output_delay -clock core_clk -max 3814.767 [get_ports {scan_out[4]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[4]}]
 
-set_input_delay -clock core_clk -max 4184.111 [get_ports {scan_in[5]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[5]}]
-set_output_delay -clock core_clk -max 3815.889 [get_ports {scan_out[5]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[5]}]
+set_input_delay -clock core_clk -max 4185.233 [get_ports {scan_in[5]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[5]}]
+set_output_delay -clock core_clk -max 3814.767 [get_ports {scan_out[5]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[5]}]
 
-set_input_delay -clock core_clk -max 4184.111 [get_ports {scan_in[6]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[6]}]
-set_output_delay -clock core_clk -max 3815.889 [get_ports {scan_out[6]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[6]}]
+set_input_delay -clock core_clk -max 4185.233 [get_ports {scan_in[6]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[6]}]
+set_output_delay -clock core_clk -max 3814.767 [get_ports {scan_out[6]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[6]}]
 
-set_input_delay -clock core_clk -max 4184.111 [get_ports {scan_in[7]}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {scan_in[7]}]
-set_output_delay -clock core_clk -max 3815.889 [get_ports {scan_out[7]}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 4185.233 [get_ports {scan_in[7]}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {scan_in[7]}]
+set_output_delay -clock core_clk -max 3814.767 [get_ports {scan_out[7]}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {scan_out[7]}]
 
-set_input_delay -clock lane_clk -max 4102.063 [get_ports {scan_in[8]}]
-set_input_delay -clock lane_clk -min 87.196 [get_ports {scan_in[8]}]
-set_output_delay -clock lane_clk -max 3897.937 [get_ports {scan_out[8]}]
-set_output_delay -clock lane_clk -min -87.196 [get_ports {scan_out[8]}]
+set_input_delay -clock lane_clk -max 4122.485 [get_ports {scan_in[8]}]
+set_input_delay -clock lane_clk -min 105.342 [get_ports {scan_in[8]}]
+set_output_delay -clock lane_clk -max 3877.515 [get_ports {scan_out[8]}]
+set_output_delay -clock lane_clk -min -105.342 [get_ports {scan_out[8]}]
 
-set_input_delay -clock apb_clk -max 4145.248 [get_ports {scan_in[9]}]
-set_input_delay -clock apb_clk -min 126.483 [get_ports {scan_in[9]}]
-set_output_delay -clock apb_clk -max 3854.752 [get_ports {scan_out[9]}]
-set_output_delay -clock apb_clk -min -126.483 [get_ports {scan_out[9]}]
+set_input_delay -clock apb_clk -max 4145.103 [get_ports {scan_in[9]}]
+set_input_delay -clock apb_clk -min 126.339 [get_ports {scan_in[9]}]
+set_output_delay -clock apb_clk -max 3854.897 [get_ports {scan_out[9]}]
+set_output_delay -clock apb_clk -min -126.339 [get_ports {scan_out[9]}]
 
 # core_clk ports
-set_input_delay -clock core_clk -max 4184.111 [get_ports {enc_valid* enc_data* enc_size* disp_*}]
-set_input_delay -clock core_clk -min 154.608 [get_ports {enc_valid* enc_data* enc_size* disp_*}]
-set_output_delay -clock core_clk -max 3815.889 [get_ports {enc_ready* irq}]
-set_output_delay -clock core_clk -min -154.608 [get_ports {enc_ready* irq}]
+set_input_delay -clock core_clk -max 4185.233 [get_ports {enc_valid* enc_data* enc_size* disp_*}]
+set_input_delay -clock core_clk -min 157.271 [get_ports {enc_valid* enc_data* enc_size* disp_*}]
+set_output_delay -clock core_clk -max 3814.767 [get_ports {enc_ready* irq}]
+set_output_delay -clock core_clk -min -157.271 [get_ports {enc_ready* irq}]
 
 # apb_clk ports
-set_input_delay -clock apb_clk -max 4145.248 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay -clock apb_clk -min 126.483 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay -clock apb_clk -max 3854.752 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock apb_clk -min -126.483 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay -clock apb_clk -max 4145.103 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay -clock apb_clk -min 126.339 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay -clock apb_clk -max 3854.897 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay -clock apb_clk -min -126.339 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # lane_clk ports
 # the forwarded clocks are outputs like the lane data here.
-set_output_delay -clock lane_clk -max 3897.937 [get_ports {phy_lane*_data* phy_lane*_hs_req phy_lane*_clk}]
-set_output_delay -clock lane_clk -min -87.196 [get_ports {phy_lane*_data* phy_lane*_hs_req phy_lane*_clk}]
+set_output_delay -clock lane_clk -max 3877.515 [get_ports {phy_lane*_data* phy_lane*_hs_req phy_lane*_clk}]
+set_output_delay -clock lane_clk -min -105.342 [get_ports {phy_lane*_data* phy_lane*_hs_req phy_lane*_clk}]
 
 # reset inputs
 # the resets are held inactive while the chains shift, so they are cased to

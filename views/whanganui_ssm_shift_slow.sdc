@@ -20,7 +20,7 @@ set_clock_uncertainty -hold 10 [get_clocks apb_clk]
 # test inputs
 # shift opens every clock gate and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# scan_en reaches 2218 clock gates' enables and the scan flops' scan
+# scan_en reaches 2169 clock gates' enables and the scan flops' scan
 # enables; it is held at the scan enables alone, since OpenSTA passes no
 # rising edge through a clock gate whose test enable is held at 1
 set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
@@ -43,78 +43,78 @@ set_propagated_clock [all_clocks]
 # scan chains
 # the tester drives and strobes every port at the shift rate with 40% of the
 # period outside the block, on the clock of the logic behind the port.
-# core_clk reaches u_lane_fifo.gen_entry[2].entry_q[5]_reg/CLK, the register nearest its mean arrival
-# (263.493 ps), 239.495 ps early and 287.490 ps late
-# lane_clk reaches u_lane_fifo.u_write_sync.stage1[3]_reg/CLK, the register nearest its mean arrival
-# (151.336 ps), 138.472 ps early and 164.116 ps late
-# apb_clk reaches u_config.u_status_req_to_apb.stage1_reg/CLK, the register nearest its mean arrival
-# (224.098 ps), 207.410 ps early and 240.669 ps late
-set_input_delay -clock core_clk -max 4287.490 [get_ports {scan_in[0]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[0]}]
-set_output_delay -clock core_clk -max 3712.510 [get_ports {scan_out[0]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[0]}]
+# core_clk reaches gen_slice[2].u_slice.mux_word[19]_reg/CLK, the register nearest its mean arrival
+# (266.066 ps), 239.839 ps early and 292.294 ps late
+# lane_clk reaches gen_lane[1].u_cluster.data[15]_reg/CLK, the register nearest its mean arrival
+# (175.568 ps), 159.175 ps early and 187.292 ps late
+# apb_clk reaches u_config.u_commit_ack_to_apb.q_reg/CLK, the register nearest its mean arrival
+# (225.913 ps), 206.649 ps early and 239.639 ps late
+set_input_delay -clock core_clk -max 4292.294 [get_ports {scan_in[0]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[0]}]
+set_output_delay -clock core_clk -max 3707.706 [get_ports {scan_out[0]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[0]}]
 
-set_input_delay -clock core_clk -max 4287.490 [get_ports {scan_in[1]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[1]}]
-set_output_delay -clock core_clk -max 3712.510 [get_ports {scan_out[1]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[1]}]
+set_input_delay -clock core_clk -max 4292.294 [get_ports {scan_in[1]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[1]}]
+set_output_delay -clock core_clk -max 3707.706 [get_ports {scan_out[1]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[1]}]
 
-set_input_delay -clock core_clk -max 4287.490 [get_ports {scan_in[2]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[2]}]
-set_output_delay -clock core_clk -max 3712.510 [get_ports {scan_out[2]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[2]}]
+set_input_delay -clock core_clk -max 4292.294 [get_ports {scan_in[2]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[2]}]
+set_output_delay -clock core_clk -max 3707.706 [get_ports {scan_out[2]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[2]}]
 
-set_input_delay -clock core_clk -max 4287.490 [get_ports {scan_in[3]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[3]}]
-set_output_delay -clock core_clk -max 3712.510 [get_ports {scan_out[3]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[3]}]
+set_input_delay -clock core_clk -max 4292.294 [get_ports {scan_in[3]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[3]}]
+set_output_delay -clock core_clk -max 3707.706 [get_ports {scan_out[3]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[3]}]
 
-set_input_delay -clock core_clk -max 4287.490 [get_ports {scan_in[4]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[4]}]
-set_output_delay -clock core_clk -max 3712.510 [get_ports {scan_out[4]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[4]}]
+set_input_delay -clock core_clk -max 4292.294 [get_ports {scan_in[4]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[4]}]
+set_output_delay -clock core_clk -max 3707.706 [get_ports {scan_out[4]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[4]}]
 
-set_input_delay -clock core_clk -max 4287.490 [get_ports {scan_in[5]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[5]}]
-set_output_delay -clock core_clk -max 3712.510 [get_ports {scan_out[5]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[5]}]
+set_input_delay -clock core_clk -max 4292.294 [get_ports {scan_in[5]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[5]}]
+set_output_delay -clock core_clk -max 3707.706 [get_ports {scan_out[5]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[5]}]
 
-set_input_delay -clock core_clk -max 4287.490 [get_ports {scan_in[6]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[6]}]
-set_output_delay -clock core_clk -max 3712.510 [get_ports {scan_out[6]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[6]}]
+set_input_delay -clock core_clk -max 4292.294 [get_ports {scan_in[6]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[6]}]
+set_output_delay -clock core_clk -max 3707.706 [get_ports {scan_out[6]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[6]}]
 
-set_input_delay -clock core_clk -max 4287.490 [get_ports {scan_in[7]}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {scan_in[7]}]
-set_output_delay -clock core_clk -max 3712.510 [get_ports {scan_out[7]}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 4292.294 [get_ports {scan_in[7]}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {scan_in[7]}]
+set_output_delay -clock core_clk -max 3707.706 [get_ports {scan_out[7]}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {scan_out[7]}]
 
-set_input_delay -clock lane_clk -max 4164.116 [get_ports {scan_in[8]}]
-set_input_delay -clock lane_clk -min 138.472 [get_ports {scan_in[8]}]
-set_output_delay -clock lane_clk -max 3835.884 [get_ports {scan_out[8]}]
-set_output_delay -clock lane_clk -min -138.472 [get_ports {scan_out[8]}]
+set_input_delay -clock lane_clk -max 4187.292 [get_ports {scan_in[8]}]
+set_input_delay -clock lane_clk -min 159.175 [get_ports {scan_in[8]}]
+set_output_delay -clock lane_clk -max 3812.708 [get_ports {scan_out[8]}]
+set_output_delay -clock lane_clk -min -159.175 [get_ports {scan_out[8]}]
 
-set_input_delay -clock apb_clk -max 4240.669 [get_ports {scan_in[9]}]
-set_input_delay -clock apb_clk -min 207.410 [get_ports {scan_in[9]}]
-set_output_delay -clock apb_clk -max 3759.331 [get_ports {scan_out[9]}]
-set_output_delay -clock apb_clk -min -207.410 [get_ports {scan_out[9]}]
+set_input_delay -clock apb_clk -max 4239.639 [get_ports {scan_in[9]}]
+set_input_delay -clock apb_clk -min 206.649 [get_ports {scan_in[9]}]
+set_output_delay -clock apb_clk -max 3760.361 [get_ports {scan_out[9]}]
+set_output_delay -clock apb_clk -min -206.649 [get_ports {scan_out[9]}]
 
 # core_clk ports
-set_input_delay -clock core_clk -max 4287.490 [get_ports {enc_valid* enc_data* enc_size* disp_*}]
-set_input_delay -clock core_clk -min 239.495 [get_ports {enc_valid* enc_data* enc_size* disp_*}]
-set_output_delay -clock core_clk -max 3712.510 [get_ports {enc_ready* irq}]
-set_output_delay -clock core_clk -min -239.495 [get_ports {enc_ready* irq}]
+set_input_delay -clock core_clk -max 4292.294 [get_ports {enc_valid* enc_data* enc_size* disp_*}]
+set_input_delay -clock core_clk -min 239.839 [get_ports {enc_valid* enc_data* enc_size* disp_*}]
+set_output_delay -clock core_clk -max 3707.706 [get_ports {enc_ready* irq}]
+set_output_delay -clock core_clk -min -239.839 [get_ports {enc_ready* irq}]
 
 # apb_clk ports
-set_input_delay -clock apb_clk -max 4240.669 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay -clock apb_clk -min 207.410 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay -clock apb_clk -max 3759.331 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock apb_clk -min -207.410 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay -clock apb_clk -max 4239.639 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay -clock apb_clk -min 206.649 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay -clock apb_clk -max 3760.361 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay -clock apb_clk -min -206.649 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # lane_clk ports
 # the forwarded clocks are outputs like the lane data here.
-set_output_delay -clock lane_clk -max 3835.884 [get_ports {phy_lane*_data* phy_lane*_hs_req phy_lane*_clk}]
-set_output_delay -clock lane_clk -min -138.472 [get_ports {phy_lane*_data* phy_lane*_hs_req phy_lane*_clk}]
+set_output_delay -clock lane_clk -max 3812.708 [get_ports {phy_lane*_data* phy_lane*_hs_req phy_lane*_clk}]
+set_output_delay -clock lane_clk -min -159.175 [get_ports {phy_lane*_data* phy_lane*_hs_req phy_lane*_clk}]
 
 # reset inputs
 # the resets are held inactive while the chains shift, so they are cased to

@@ -10,75 +10,64 @@ D-PHY lanes at 187.5 MHz. Software sets the picture and slice geometry over
 APB. It is one flat hard block in ASAP7, with 15 SRAMs, four clocks and two
 modes (`func` and scan `shift`).
 
-![routed layout, run r26](runs/6_final.png)
+![routed layout, run r31](runs/6_final.png)
 
-The picture is the final layout of the frozen RTL from run r26, the
-release 1.1 run: three slice bands, slice 0 at the north, each with its
-four balance FIFOs as two facing pairs and its chunk buffer at the east
-end, the encoder pins on the west edge and the PHY lanes on the east edge.
+The picture is the final layout of the current RTL (6d5f36c) from run
+r31: three slice bands, slice 0 at the north, each with its four balance
+FIFOs as two facing pairs and its chunk buffer at the east end, the
+encoder pins on the west edge and the PHY lanes on the east edge.
 
-**Status: the last signed-off layout is run r26 (release 1.1, commit
-327aeac, frozen RTL d8c885f): `SIGNOFF PASS whanganui_ssm: 29 passed`.
-The RTL has changed since (8022bd1 and 6d5f36c, see RTL freeze below),
-and no layout of the current RTL exists yet.** Run r28, a clean `make signoff` of 8022bd1,
-stopped in the ECO stage on 22 slew misses of one net (runs/r28_make_signoff.rst).
-Run r29 continued r28's build from the global route with the slew split
-(0c15071) and reached sign-off: `SIGNOFF FAIL whanganui_ssm (not signed
-off): 27 passed; failed: rebuilt, goals` (runs/r29_route_continuation.rst).
-`goals` failed on the die, 33,983 um2 against the locked 33,934 um2,
-since the floorplan solved the die from the changed RTL's area; the
-floorplan now takes the outline fixed at RTL freeze (28bfe9d). `rebuilt`
-failed because `views/` still holds release 1.1's views, which a changed
-layout cannot reproduce. Of the own checks, the idle to full-load power
-ratio at SS, the corner of the targets, fails: 18.71% against 15% (9.67% at
-TT); every other own check passed on r29 but the manifest check, which
-fails with `rebuilt`. Run r30, a clean `make signoff` of 28bfe9d (RTL
-8022bd1 on the fixed outline), was stopped in its route stage when
-6d5f36c superseded its RTL (runs/r30_fixed_outline.rst). Run r31, a clean
-`make signoff` of 6eaf958 (RTL 6d5f36c), the layout to sign off, started
-at 20:47 UTC on 2026-12-28 and had not finished when this was written.
-Layout figures marked r29 below come from
-r29's layout of 8022bd1; those marked r26 from release 1.1's layout of the
-frozen RTL. The views in `views/`, the release excerpts, the picture and
-the east-edge pin table of the integration notes are still r26's. Each
-release is named by its commit in the release notes, with its run,
-verdict and figures; release 1.0 is e0ed06a and release 1.0.1 e35014b.
-Nothing is signed off beyond what `signoff run` judged; the open items are
-listed below.
+**Status: the current RTL (6d5f36c, the second change after RTL freeze)
+is laid out and signed off: run r31, `SIGNOFF PASS whanganui_ssm: 29
+passed` (runs/r31_layout_second_rtl_change.rst).** r31 is not one
+uninterrupted build: a stop cut its first `make signoff` in the detailed
+route, the same command resumed on the same build from the route stage,
+and the layout then went through the new `core_clk` skew step (993c644),
+the views, sign-off and the own checks. Every own check passes but one:
+**the idle to full-load power ratio at SS, 17.91% against 15%, a missed
+target** (9.45% at TT). The views in `views/` are r31's, kept by `make
+views-commit`; they are not a release. The last release is 1.1 (commit
+327aeac, run r26, frozen RTL d8c885f); release 1.0 is e0ed06a and release
+1.0.1 e35014b. The release notes name each release's run, verdict and
+figures. The runs between (r28 to r30, of the first RTL change 8022bd1)
+are recorded in runs/. Nothing is signed off beyond what `signoff run`
+judged; the open items are listed below.
 
 **After release 1.1** the flow's tree stage also moves each lane's output
 flops onto the leaf of the lane's forwarded clock gate, as the
 specification places them (runs/r27_lane_leaf_trial.rst), the route stage
 splits the far loads of nets whose wires miss the slew limit
-(`flow/scripts/slew_split.tcl`), and the floorplan takes the fixed outline.
-r29 is the first full layout with the first two.
+(`flow/scripts/slew_split.tcl`), the floorplan takes the fixed outline,
+and a last step before the final stage brings the `core_clk` skew under
+its limit by the threshold voltage of leaf clock drivers
+(`flow/scripts/clock_skew_vt.tcl`). r31 is the first layout with all four.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS | 1.176 ns | 8022bd1, final layout: +20.1 ps worst register setup at SS (a chunk writer count to its chunk buffer's write data), +15.4 ps at lane 1's `data[0]` pin (sign-off), met. Frozen RTL (release 1.1): +20.0 and +11.8 ps | r29, 0c15071; r26, 238d835 |
-| hold at SS and FF | no negative slack | 8022bd1, final layout: +13.7 ps at SS (lane 1's `data[15]` pin; registers +28.5 ps), +8.7 ps at FF (sign-off, `func` and `shift`), met. Frozen RTL (release 1.1): +8.4 ps at SS (registers +21.0 ps), +7.0 ps at FF; release 1.0.1: +0.26 ps at FF | r29, 0c15071; r26, 238d835 |
+| `core_clk` setup at SS | 1.176 ns | current RTL (6d5f36c), final layout: +7.9 ps worst register setup at SS (slice 0's input stage `size_q[6]` to a packer's `fill_data[40]`; +14.1 ps before the skew step), +15.7 ps at lane 0's `data[5]` pin (sign-off), met. Frozen RTL (release 1.1): +20.0 and +11.8 ps | r31, 993c644; r26, 238d835 |
+| hold at SS and FF | no negative slack | current RTL, final layout: +16.4 ps at SS (lane 0's `data[11]` pin; registers +22.3 ps), +8.75 ps at FF (sign-off, `func` and `shift`), met. Frozen RTL (release 1.1): +8.4 ps at SS (registers +21.0 ps), +7.0 ps at FF | r31, 993c644; r26, 238d835 |
 | `shift` setup at SS, after placement | 10 ns | +540.1 ps | r03, e2449fe |
-| `core_clk` insertion | at most 350 ps | 8022bd1, final layout: 323.9 ps at SS (mean 289.5), 212.1 ps at FF, register file pins 260.6 to 300.4 ps at SS, met; the tree stage's estimate was 361.0 ps. Frozen RTL: 322.3 ps at SS (r26); r14: 347.2 ps | r29, 0c15071; r26, 238d835; r14, 6b995aa |
-| `core_clk` skew | at most 80 ps | 8022bd1, final layout: 69.7 ps at SS, 65.6 ps at FF, met. Frozen RTL: 74.5 and 73.1 ps (r26); r14: 82.1 ps at SS | r29, 0c15071; r26, 238d835; r14, 6b995aa |
-| `lane_clk` insertion | at most 350 ps | 8022bd1, final layout: 183.4 ps at SS, 112.0 ps at FF. Frozen RTL: 178.0 and 108.7 ps | r29, 0c15071; r26, 238d835 |
-| lane outputs against their forwarded clock | +/-40 ps at SS and FF | 8022bd1, final layout: -16.3 to +23.6 ps at SS, -7.2 to +16.4 ps at FF, all four lanes, met; window margins 19.4 / 16.4 / 19.2 / 20.8 ps at SS and 25.4 / 23.6 / 25.8 / 27.0 ps at FF on lanes 0 to 3, each at or above release 1.0's; sign-off's output setup +15.4 ps and output hold +13.7 ps at SS. Frozen RTL (release 1.1): -21.6 to +27.2 ps at SS, lane 0 15.0 ps of margin. r19: up to +50.9 ps at SS | r29, 0c15071; r26, 238d835; r19 |
-| four forwarded clocks | within 150 ps | 8022bd1, final layout: 9.7 ps at SS, 8.3 ps at FF. Frozen RTL: 17.2 and 14.8 ps | r29, 0c15071; r26, 238d835 |
-| routing | no overflow, no violation | 8022bd1: global route 0 overflow; detailed route and the repair round's route 0 violations, 644,770 um, 1,129,420 vias (sign-off). Frozen RTL: 633,282 um | r29, 0c15071; r26, 238d835 |
+| `core_clk` insertion | at most 350 ps | current RTL, final layout: 336.8 ps at SS (mean 291.4), 228.8 ps at FF, register file pins 263.7 to 318.2 ps at SS, met; the tree stage's estimate was 357.9 ps. Frozen RTL: 322.3 ps at SS (r26); r14: 347.2 ps | r31, 993c644; r26, 238d835; r14, 6b995aa |
+| `core_clk` skew | at most 80 ps | current RTL, final layout: 75.5 ps at SS and 78.6 ps at FF, met, after the skew step (before it 82.3 and 81.7 ps, runs/r31_layout_second_rtl_change.rst). Frozen RTL: 74.5 and 73.1 ps (r26); r14: 82.1 ps at SS | r31, 993c644; r26, 238d835; r14, 6b995aa |
+| `lane_clk` insertion | at most 350 ps | current RTL, final layout: 200.4 ps at SS, 129.9 ps at FF. Frozen RTL: 178.0 and 108.7 ps | r31, 993c644; r26, 238d835 |
+| lane outputs against their forwarded clock | +/-40 ps at SS and FF | current RTL, final layout: -13.6 to +23.3 ps at SS, -6.7 to +16.4 ps at FF, all four lanes, met; window margins 16.7 / 18.9 / 19.0 / 17.8 ps at SS and 23.6 / 26.5 / 26.5 / 24.6 ps at FF on lanes 0 to 3; sign-off's output setup +15.7 ps and output hold +16.4 ps at SS. Frozen RTL (release 1.1): -21.6 to +27.2 ps at SS, lane 0 15.0 ps of margin. r19: up to +50.9 ps at SS | r31, 993c644; r26, 238d835; r19 |
+| four forwarded clocks | within 150 ps | current RTL, final layout: 19.6 ps at SS, 19.3 ps at FF. Frozen RTL: 17.2 and 14.8 ps | r31, 993c644; r26, 238d835 |
+| routing | no overflow, no violation | current RTL: global route 0 overflow; detailed route and the repair round's route 0 violations, 646,187 um, 1,142,279 vias (sign-off). Frozen RTL: 633,282 um | r31, 993c644; r26, 238d835 |
 | lane bits per HS cycle, sustained workload | at least 63.5 | 64.0 | bench, 6d5f36c |
 | groups per `enc_valid` cycle, sustained workload | at least 1.0 | 1.0 (the frozen RTL refused two cycles after the first commit from reset, 0.9992 on the sustained frame in simulation; see RTL freeze) | bench, 6d5f36c |
 | testbench on the RTL | all runs pass | 17 of 17 items pass (12 runs, the locked forwarded clock check included; `fill` from a random power-up state); at other seeds two runs fail for reasons in the bench, and random power-up starts at other seeds stop on RTL assertions while the core reset is held (verification plan, "What is not covered") | bench, 6d5f36c |
 | RTL coverage, lines and branches | 90% | 99.6% lines (921 of 925), 99.1% branches (456 of 460) (in CI) | coverage, 6d5f36c |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see the verification plan) | mutants, 6d5f36c |
-| planned size | about 50,000 instances, 100,000 cells ceiling | 98,568 cells in the synthesis report of 6d5f36c; 97,514 at synthesis of 8022bd1 in sign-off's count (frozen RTL 96,937); 104,498 on r29's final layout (release 1.1: 103,884; release 1.0: 109,838; r14: 120,595) | 6d5f36c; 8022bd1; r29, 0c15071; r26, 238d835 |
-| outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; r26's final die equals it (`make check-outline`, runs/release_outline.rst). **r29 missed it**: 150.552 x 225.720 um, 33,983 um2, sign-off's `goals` failed, since the floorplan solved the die from the changed RTL's area; 28bfe9d takes the fixed outline (53.11% utilization on it), not yet routed | d8c885f; r26, 238d835; r29, 0c15071 |
-| SLVT share | at most 28% of cells | 1.29% of 104,498 cells on the final layout (`make check-slvt`); release 1.1: 1.24%, release 1.0.1: 5.64% | r29, 0c15071; r26, 238d835 |
+| planned size | about 50,000 instances, 100,000 cells ceiling | 98,553 cells at synthesis of 6d5f36c in sign-off's count (98,568 in the flow's synthesis report; frozen RTL 96,937); 106,110 on r31's final layout (release 1.1: 103,884; release 1.0: 109,838; r14: 120,595) | 6d5f36c; r31, 993c644; r26, 238d835 |
+| outline | 2:3 at 53% starting utilization; die at most 33,934 um2 (the locked goal) | die 150.336 x 225.720 um, 33,934 um2, fixed at RTL freeze; r31's final die equals it (53.41% utilization; `make check-outline`, runs/release_outline.rst; sign-off's `goals`). r29 (8022bd1) had missed it (33,983 um2) before the floorplan took the fixed outline (28bfe9d) | d8c885f; r31, 993c644; r29, 0c15071 |
+| SLVT share | at most 28% of cells | 0.99% (1,055) of 106,110 cells on the final layout (`make check-slvt`); release 1.1: 1.24%, release 1.0.1: 5.64% | r31, 993c644; r26, 238d835 |
 | no control output unknown after reset (four-state) | every control output known | pass (`make reset-x`) | 5789b5b |
-| scan shift through every chain | every chain shifts | all ten chains shift on the final netlist, and match the chain file (`make scan-chains`, `make scan-shift`) | r29, 0c15071; r26, 238d835 |
-| static IR drop | 3% per rail | 0.96% (6.70 mV) on VSS, 0.91% on VDD, fed at the M9 straps (release 1.1: 0.95%) | r29, 0c15071; r26, 238d835 |
-| idle to full-load standard-cell power | at most 15%, at SS (the targets' corner) | **missed: 18.71% at SS** (workload 5.9637 mW, idle 1.1156 mW, of which 0.6318 mW leakage; `make idle-power`, build/power/idle_power_ss.log); 9.67% at TT (6.7972 and 0.6572 mW). Releases up to 1.1 were measured at TT only: release 1.1 9.31%, release 1.0 14.61% at TT; none was measured at SS | r29, 0c15071; r26, 238d835; r21, 6cb450c |
-| sign-off | SIGNOFF PASS | changed RTL (8022bd1): **not signed off**; r29 `SIGNOFF FAIL`, 27 passed, `goals` (the die) and `rebuilt` (views of release 1.1) failed. Frozen RTL: SIGNOFF PASS, 29 checks passed, from one uninterrupted `make signoff` of a clean checkout, its `rebuilt` check (8 of 8 views) included; `runs/signoff.csv` is r26's. r19: FAIL on the lane pins | r29, 0c15071; r26, 238d835 |
+| scan shift through every chain | every chain shifts | all ten chains (17,759 flops) shift on the final netlist, and match the chain file (`make scan-chains`, `make scan-shift`) | r31, 993c644; r26, 238d835 |
+| static IR drop | 3% per rail | 0.954% (6.68 mV) on VSS, 0.909% on VDD, fed at the M9 straps (release 1.1: 0.95%) | r31, 993c644; r26, 238d835 |
+| idle to full-load standard-cell power | at most 15%, at SS (the targets' corner) | **missed: 17.91% at SS** (workload 5.9826 mW, idle 1.0714 mW, of which 0.5933 mW leakage; `make idle-power`, runs/release_idle_power.rst); 9.45% at TT (6.8644 and 0.6488 mW). r29 (8022bd1): 18.71% at SS. Releases up to 1.1 were measured at TT only: release 1.1 9.31%, release 1.0 14.61%; none was measured at SS | r31, 993c644; r29, 0c15071; r26, 238d835 |
+| sign-off | SIGNOFF PASS | current RTL (6d5f36c): SIGNOFF PASS, 29 checks passed, its `rebuilt` check (8 of 8 views, those kept from r31) included; `runs/signoff.csv` is r31's. r31 is a build resumed after a stop, not one uninterrupted clean run. Frozen RTL: SIGNOFF PASS from one uninterrupted `make signoff` of a clean checkout (r26, release 1.1) | r31, 993c644; r26, 238d835 |
 
 The synthesized size is about 1.7 times the plan's four-slice estimate. The
 first count (run r01) came to 126,000 cells with four slices, so `SLICES` was
@@ -123,7 +112,7 @@ KLayout, and Python 3. The Murphi models need rumur (Debian package `rumur`).
 |---|---|
 | `make ci` | the test command of this repository, run by CI on every landing |
 | `make bench` | the testbench runs on the RTL through `signoff` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each saves its database under `build/flow` and is redone only when its inputs' content changes. `make route` ends with repair rounds in the router's session; `make eco` checks the filled layout, repairs only a real miss, then gives each cell whose paths have room its next higher threshold voltage (`make vt-swap`, one corner a session), and each lane's forwarded clock branch the threshold that centres its window at SS and FF (`flow/scripts/lane_clock_vt.py`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each saves its database under `build/flow` and is redone only when its inputs' content changes. `make route` ends with repair rounds in the router's session; `make eco` checks the filled layout, repairs only a real miss, then gives each cell whose paths have room its next higher threshold voltage (`make vt-swap`, one corner a session), each lane's forwarded clock branch the threshold that centres its window at SS and FF (`flow/scripts/lane_clock_vt.py`), and the LVT drivers of the earliest `core_clk` leaves RVT while the skew is over its limit less 4 ps (`flow/scripts/clock_skew_vt.tcl`) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` (whose `rebuilt` check compares the views kept in `views/` with those just built), then the own checks below and the views' manifest (outside CI); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run |
 | `make own-checks` | the own checks of `make signoff` (clocks, idle power, scan chains, scan shift, four-state reset, manifest, SLVT share) side by side on the final layout, each into `build/own_checks/CHECK.log`; fails if any fails or leaves no status |
 | `make check-clocks` | `core_clk` insertion and skew, `lane_clk` insertion, lane windows and forwarded-clock spread at SS and FF; `CLOCK_LANE_OUTPUTS=1` also lists each lane output's distances from its forwarded clock and the clock path credit that it gets |
@@ -203,8 +192,8 @@ synthesis, 13,891.6 um2 of standard cells with scan flops and 3,651.6 um2 of
 macros) gives a core of 148.176 x 223.560 um (33,126 um2) and a die of
 150.336 x 225.720 um (33,934 um2), 52.96% utilized, 0.666 wide to tall.
 That die is the outline fixed at RTL freeze: the floorplan takes it as it is
-(`FLOORPLAN_DIE_WIDTH`, `FLOORPLAN_DIE_HEIGHT`), and 8022bd1's cells fill
-its core to 53.11%.
+(`FLOORPLAN_DIE_WIDTH`, `FLOORPLAN_DIE_HEIGHT`); 8022bd1's cells fill
+its core to 53.11% and 6d5f36c's to 53.41%.
 
 ## Open items
 
@@ -213,35 +202,40 @@ the planned size, which sign-off does not judge, and the idle to full-load
 power ratio at SS, an own check that fails. Nothing is waived. What remains
 open or thin:
 
-- The current RTL (6d5f36c) has no layout and is not signed off. r29, of
-  8022bd1, failed sign-off's `goals` on the die and `rebuilt` on the views
-  (see Status). r30 placed and globally routed 8022bd1 on the fixed
-  outline (0 overflow) and was stopped; r31 lays out 6d5f36c. Until a run of it passes, the
-  views in `views/` stay release 1.1's, and a `make signoff` of this commit
-  is expected to fail `rebuilt` and the manifest check. A new release
-  needs that run, new views from it, and a second sign-off run against
-  them.
-- **Idle to full-load standard-cell power at SS: 18.71% against 15%
-  (r29), a missed target.** The targets stand at SS, and the check now
-  judges SS and TT (`make idle-power`); releases up to 1.1 reported TT
-  only (9.31% for release 1.1). At SS the idle power is 1.1156 mW, 0.6318
-  mW of it leakage, which the kit's SS libraries put at about ten times
-  TT's; the workload's 5.9637 mW is lower than at TT (6.7972 mW). The
-  threshold voltage stage already gives 91,159 of 104,498 cells RVT; the
-  3,303 cells on clock networks and 216 dont_touch cells keep their
-  threshold. Meeting 15% at SS needs the idle leakage cut by about a third
-  or the clock power that idle still spends (the ungated `core_clk` tree
-  and the 70 configuration shadow registers, runs/r26_power_breakdown.rst):
+- **Idle to full-load standard-cell power at SS: 17.91% against 15%
+  (r31), a missed target.** The targets stand at SS, and the check judges
+  SS and TT (`make idle-power`); releases up to 1.1 reported TT only
+  (9.31% for release 1.1). At SS the idle power is 1.0714 mW, 0.5933 mW of
+  it leakage, which the kit's SS libraries put at about ten times TT's;
+  the workload's 5.9826 mW is lower than at TT (6.8644 mW). The threshold
+  voltage stage gives 93,548 of 106,110 cells RVT (93,577 after the skew
+  step); the cells on clock networks (3,512 in r31's stage) and 216
+  dont_touch cells keep their threshold, and the L and SL cells left are
+  those that the stage found without the slack to swap. Meeting 15% at SS needs the idle leakage cut by about a third, or
+  the clock power that idle still spends (the ungated `core_clk` tree and
+  the 70 configuration shadow registers, runs/r26_power_breakdown.rst):
   not tried.
-- Lane windows (r29): margins 19.4 / 16.4 / 19.2 / 20.8 ps at SS and 25.4 /
-  23.6 / 25.8 / 27.0 ps at FF on lanes 0 to 3, each at or above release
-  1.0's, so lane 0's margin, the one aim of release 1.1 that release 1.1
-  missed (15.0 ps at SS, 23.4 ps at FF against 16.2 and 24.4 ps), is met on
-  r29's layout with the output flops moved to their gate's leaf. The tree
-  stage's log of r28 (which r29 reused) reports lane 0's gate with 0 of its
-  17 flops moved and lanes 1 to 3 with 7 each: the stage moves the gate to
-  the leaf that holds most of the lane's flops, and lane 0's 17 were
-  already on one leaf. The windows rest on fixed cells (the pin path cells in
+- r31 is not one uninterrupted clean build (see Status), and no release
+  was made of it. A release of the current RTL needs one clean `make
+  signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of this commit, whose
+  `rebuilt` check compares its views with r31's, then the release notes.
+  The skew step ran on r31 from the lane clock step on; a clean build
+  runs it in its place in the flow, as parts 3 and 4 of r31 did.
+- `core_clk` skew: r31's routed tree read 82.3 ps at SS and 81.7 ps at FF
+  before the skew step (the tree stage's estimate had 73.2 ps); the step
+  gave 29 leaf drivers RVT and brought the skew to 75.5 ps at SS and 78.6
+  ps at FF, 1.4 ps inside the limit at FF, where the earliest pins sit
+  behind a tree buffer that is already RVT (`FLW-0995`: over the step's
+  76 ps target). The step only slows early leaves; a tree whose routed
+  spread exceeds what that reaches fails `make check-clocks`. Its first
+  form also gave SLVT to the latest leaves' clock gates, which the
+  specification does not allow in the clock network (r31, part 3).
+- Lane windows (r31): margins 16.7 / 18.9 / 19.0 / 17.8 ps at SS and 23.6 /
+  26.5 / 26.5 / 24.6 ps at FF on lanes 0 to 3. Against release 1.0's
+  (16.2 / 4.0 / 17.9 / 17.5 and 24.4 / 12.9 / 25.8 / 25.0 ps), lane 0's FF
+  margin is 0.8 ps less and lane 3's 0.4 ps less; both are far inside the
+  +/-40 ps target, which is met. r29 (8022bd1) had 19.4 / 16.4 / 19.2 /
+  20.8 ps at SS. The windows rest on fixed cells (the pin path cells in
   SLVT and dont_touch, a buffer beside each output flop on its scan
   branch) and on the lane clock step; no stage of the flow repairs the
   lane pins, since its sessions load both corners.
@@ -251,22 +245,22 @@ open or thin:
   differed from the route stage's first repair round on, which 6203a27
   changed (runs/r22_builds_compared.rst). r25's first two starts also
   wrote byte-equal databases up to the first repair round.
-- Hold at FF is +8.7 ps (r29; release 1.1 +7.0 ps), at the lane pins
-  +13.7 ps at SS.
-- Time: r29's route stage took 1 h 34 min with one repair round (r28's
-  2 h 36 min with three, which the slew misses kept going). The last
-  clean `make signoff` to its end is r26 (3 h 25 min 23 s); r28 stopped
-  after 3 h 11 min 33 s.
+- Hold at FF is +8.75 ps (r31; release 1.1 +7.0 ps), at the lane pins
+  +16.4 ps at SS.
+- Time: r31's route stage took 1 h 30 min with two repair rounds (r28's
+  2 h 36 min with three, which the slew misses kept going); from the
+  route stage to the own checks it took 2 h 39 min. The last
+  uninterrupted clean `make signoff` to its end is r26 (3 h 25 min 23 s).
 - Bench runs at other seeds: `slice_end` at seed 5 and `apb` at seed 3
   fail for reasons in the bench (its generator and a reset watcher's race),
   listed in the verification plan; the runs at the configured seeds pass.
-- The tree stage's estimate is 361.0 ps in r28 (r26: 352.2 ps, r23: 364.7
-  ps), over the specification's 330 ps aim; r29's routed tree came 37 ps
-  under it (323.9 ps at SS), and the skew passes (69.7 ps at SS). A 20 ps latency padding
+- The tree stage's estimate is 357.9 ps in r31 (r28: 361.0 ps, r26: 352.2
+  ps), over the specification's 330 ps aim; r31's routed tree came 21 ps
+  under it (336.8 ps at SS). A 20 ps latency padding
   window (r18) lowers the estimate's spread at the cost of 500 padding
   cells; not adopted.
 - The synthesized size is 1.7 times the plan's estimate (run r01).
-- Hand-off views (runs/views_excerpt.rst, from r26): the Liberty models are
+- Hand-off views (runs/views_excerpt.rst, from r31): the Liberty models are
   estimates, as the register files have a typical view only. The models
   of releases 1.0 and 1.0.1 counted the constraints' input driving cell
   into their arcs (18.4 ps on `core_clk`'s clock-to-output at SS, 30.0 ps
@@ -277,8 +271,8 @@ open or thin:
   it; `views/manifest.txt` gives their sizes and hashes. The hand-off
   `shift` constraints hold `scan_en` at the scan flops' scan enables, not
   at its port, since OpenSTA passes no rising edge through the kit's clock
-  gate whose test enable is held at 1; on r26 they read the same `shift`
-  hold as the project's constraints (+20.952 ps at SS, +7.022 ps at FF).
+  gate whose test enable is held at 1; on r31 they read the same `shift`
+  hold as the project's constraints (+22.322 ps at SS, +8.752 ps at FF).
   An SoC timer that reads a case analysis at a port differently from
   OpenSTA has not been tried (integration notes, "Scan shift at the
   top").
